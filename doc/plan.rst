@@ -1,0 +1,769 @@
+================
+Murcia-CSX plan
+================
+
+Design
+======
+
+Murcia-CSX compresses the local beamforming matrices of a multi-AP Wi-Fi 8 access
+point into 802.11 compressed-beamforming angles for the peer access points,
+rebuilds the peers' angle reports into matrices, and keeps those matrices for the
+precoder. It is built on ASAP7 at 1.41 GHz as two levels: four identical hardened
+partitions (``csx_part``) and the top (``csx_top``), which holds the shared units
+and places the partitions in a row. The block has about 275,000 cells and 29
+SRAMs.
+
+What is seen at the ports and registers is specified in the Murcia-CSX interface
+document. This plan covers the algorithm, the pipeline, clocks, resets and modes,
+test, the floorplan and every budget.
+
+Data flow
+---------
+
+We follow one grouped tone in each direction.
+
+* Compression. The channel estimator presents one 4x4 beamforming matrix V per
+  tone on the west edge. The input stage keeps the tones of the programmed
+  grouped set, numbers them g = 0, 1, 2 and so on from the first tone of a
+  sounding, and sends tone g to partition g mod 4. The partition resolves V into
+  12 Givens angles on its rotator array and quantizes them into a 96-bit angle
+  word. The frame packer collects the four partitions' words in tone order,
+  frames them with a header and CRC-32 in the transmit buffer and sends each
+  frame on the north transmit port.
+* Reconstruction. A peer frame arrives on the north receive port and is held
+  whole in the receive buffer until its length and CRC-32 are checked. The
+  parser looks the station slot up in the directory, and sends tone g's angle
+  word with its store address to partition g mod 4. The partition dequantizes
+  the angles, rebuilds the matrix with 72 rotations and writes the 384-bit word
+  into its store through a write buffer.
+* Read. The precoder presents an 11-bit matrix index on the east port. The
+  index selects a partition (bits [1:0]) and a word within it, and the word
+  returns on the east port six cycles after the request is accepted.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Level
+     - Unit
+     - Function
+   * - csx_part
+     - rotator array
+     - L pipelined CORDIC rotators, each with rotation and vectoring modes
+   * - csx_part
+     - sequencer
+     - admits tones, runs the modulo schedule, holds the context file of the
+       tones in flight
+   * - csx_part
+     - quantizer, dequantizer
+     - binary angle to 9-bit phi and 7-bit psi codes, and back
+   * - csx_part
+     - matrix store
+     - six 256x128 SRAMs as two banks of 384-bit words (512 words), write
+       buffer of 8 entries, read pipeline, BIST multiplexers
+   * - csx_part
+     - partition BIST
+     - one March C- engine for the six SRAMs in parallel, one fail flag per SRAM
+   * - csx_top
+     - input stage
+     - channel port register, tone grouping, distribution to the partitions by
+       credit
+   * - csx_top
+     - frame packer
+     - in-order collection of compressed tones, framing, CRC-32, transmit buffer
+       of two 256x128 SRAMs
+   * - csx_top
+     - frame parser
+     - receive buffer of two 256x128 SRAMs, length and CRC-32 checks, header
+       parsing, distribution by credit
+   * - csx_top
+     - station directory
+     - one 64x28 SRAM shared by the hardware clear, the parser, the packer and
+       APB through a fixed-priority arbiter
+   * - csx_top
+     - precoder read port
+     - request register, broadcast to the partitions, gather of the returned
+       words, response register, ready control for urgent writes
+   * - csx_top
+     - APB registers
+     - control, status, counters, tone grouping, directory window, handshake to
+       the core
+   * - csx_top
+     - TAP
+     - IEEE 1149.1 controller, instruction register, test control and BIST
+       status registers
+   * - csx_top
+     - top BIST
+     - March C- for the four frame buffers and the directory, BIST start and
+       status collection
+   * - csx_top
+     - reset control
+     - reset synchronizers, core reset stretch, functional reset, directory
+       clear start
+
+SRAMs, clock gates, the clock multiplexer, lockup latches and synchronizers each
+stand behind one wrapper (``csx_sram_256x128``, ``csx_sram_64x28``,
+``csx_icg``, ``csx_clkmux``, ``csx_lockup``, ``csx_sync``).
+
+Pipeline
+--------
+
+Every functional port of the top is registered in the first flop after its pin
+and every output is driven straight from a flop. Readies may pass one AND gate
+with a static mode signal after their flop. Every port of a partition is also
+registered next to its pin, so a path between the levels is one flop-to-flop hop
+across the top.
+
+Inside a partition a compression tone waits in a two-entry input buffer and is
+admitted at the next admission cycle when its result has a reserved place in
+the output queue. A reconstruction tone is dequantized at admission, and is
+admitted only when its rebuilt word has a place in the write buffer. A stalled
+output therefore never stops the schedule. Compressed words leave the partition
+in admission order, and the packer returns one credit for each word it takes.
+The output queue holds at least ceil(TONE_LAT / P) + 2 entries, which is 30 at
+L = 8, so full rate is kept with every tone in flight reserved.
+
+Algorithm
+=========
+
+CORDIC
+------
+
+Values x and y are 18-bit two's complement numbers with 1.0 = 2^15. A matrix
+element enters as its 12-bit code shifted left by 5. Angles z are 16-bit binary
+angles (full circle = 65536, modulo arithmetic). A vectoring operation (VEC)
+takes (x, y) with z = 0, and a rotation (ROT) takes (x, y, z). The operation is
+bit exact in three steps.
+
+1. Pre-rotation. For VEC, if x < 0 then x and y are negated and 32768 is added
+   to z. For ROT, let zs be z read as a signed number. If zs >= 16384 or
+   zs < -16384, x and y are negated and 32768 is subtracted from z. Negation is
+   18-bit two's complement and wraps, which never happens for legal inputs.
+2. Fourteen micro-rotations i = 0 to 13, all three registers updated from the
+   old values::
+
+      d  = VEC ? (y < 0 ? +1 : -1) : (signed(z) >= 0 ? +1 : -1)
+      x' = x - d * (y >>> i)
+      y' = y + d * (x >>> i)
+      z' = z - d * A[i]   (mod 65536)
+
+   Here ``>>>`` is an arithmetic shift (floor), x and y wrap at 18 bits, and
+   A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, which is
+   round(atan(2^-i) * 65536 / 2 pi). In VEC the z register accumulates A[i], so
+   VEC returns z close to atan2(y, x) including the pre-rotation. ROT turns
+   (x, y) counter-clockwise by z.
+3. Gain correction of x and y: sat18((v * 19898 + 16384) >>> 15), where
+   19898 = round(2^15 * 0.6072529350).
+
+VEC returns the corrected x as magnitude and z after step 2 as angle. ROT returns
+the corrected x and y. A rotator has exactly ROT_LAT = 20 cycles of latency. Its
+operands are read from the context registers in cycle t and its results are
+seen there from cycle t + 20. It runs one micro-rotation per pipeline stage and
+pads the rest with delay registers.
+
+Compression and reconstruction
+------------------------------
+
+A tone's context holds R[0..31], the 18-bit values of its matrix
+(V[r][c].re = R[2(4r + c)], V[r][c].im = R[2(4r + c) + 1]), and Z[0..15], 16-bit
+angles. Z[0..11] are the 12 angles in the order of the angle word (phi11, phi21,
+phi31, psi21, psi31, psi41, phi22, phi32, psi32, psi42, phi33, psi43) and
+Z[12..15] are temporaries. "-Z" means 65536 - Z modulo 65536.
+
+Compression takes 70 operations, in this program order:
+
+1. For each column c = 0 to 3, VEC of V[3][c] writes the magnitude to
+   V[3][c].re, 0 to V[3][c].im and the angle to Z[12 + c]. Then V[r][c] for
+   r = 0 to 2 is rotated by -Z[12 + c].
+2. For i = 0 to 2:
+
+   a. for k = i to 2, VEC of V[k][i] gives phi(k+1, i+1) (magnitude to
+      V[k][i].re, 0 to V[k][i].im), and V[k][c] for c = i+1 to 3 is rotated by
+      -phi(k+1, i+1);
+   b. for l = i+1 to 3, VEC of (V[i][i].re, V[l][i].re) gives psi(l+1, i+1)
+      (magnitude to V[i][i].re, 0 to V[l][i].re), and for c = i+1 to 3, for the
+      real and then the imaginary part, the pair (V[i][c], V[l][c]) is rotated
+      by -psi(l+1, i+1).
+3. Z[0..11] are quantized into the angle word.
+
+Quantization takes phi code = z[15:7]. For psi, with zs = z read as signed, the
+code is 0 if zs < 0, 127 if zs >= 16384, and zs >> 7 otherwise. Both steps are
+pi/256, the 802.11 codebook with 9-bit phi and 7-bit psi.
+
+Reconstruction takes 72 operations. Z[0..11] are set from the dequantized codes
+(z = code * 128 + 64 for phi and psi alike), and V starts as the identity
+(diagonal real parts 32768, all else 0). The steps are applied in this order,
+where G(psi) on rows i and l rotates, for c = 0 to 3 and for the real and then
+the imaginary part, the pair (V[i][c], V[l][c]) by +psi, and D(phi) on row k
+rotates V[k][c] by +phi for c = 0 to 3:
+
+  G(psi43) rows 2, 3; D(phi33) row 2; G(psi42) rows 1, 3; G(psi32) rows 1, 2;
+  D(phi22) row 1; D(phi32) row 2; G(psi41) rows 0, 3; G(psi31) rows 0, 2;
+  G(psi21) rows 0, 1; D(phi11) row 0; D(phi21) row 1; D(phi31) row 2.
+
+Six Givens steps of 8 rotations and six phase steps of 4 make the 72. Each
+element value v leaves as sat12((v + 16) >>> 5).
+
+Word lengths
+------------
+
+The angle code step is pi/256, which is 128 LSB of the 16-bit binary angle, so
+half a code step is 64 LSB. We sized the datapath to keep the error of each
+operation far below that.
+
+* Angles of 16 bits leave 7 bits below the code step. Fourteen micro-rotations
+  bring the CORDIC's residual angle down to about 1 LSB, and the rounding of the
+  fourteen table constants adds at most 7 LSB.
+* Values of 18 bits with 1.0 = 2^15 keep 5 guard bits below the 10 fraction
+  bits of the 12-bit input, so the truncation of one rotation stays under half
+  an input LSB. The two integer bits hold the CORDIC gain of 1.647 on elements
+  whose magnitude is at most 1, which holds for a matrix with orthonormal
+  columns.
+
+We checked these figures against exact arithmetic with the reference model's
+CORDIC functions. On random operands one VEC erred by at most 11.3 LSB of angle
+and one ROT by at most 14.8 LSB of value (2^-15 units). Over 2,000 whole
+compressions of random unitary matrices the angle error had a median of 1.4 LSB
+and a 99th percentile of 13 LSB. About 5 angles in 10,000 exceeded 64 LSB, each
+where the element being resolved had a magnitude under about 0.02 and its angle
+was ill-defined, or in a later angle of the same decomposition that compensates
+for it. The RTL agrees with the model bit for bit, so these figures hold for it as
+well.
+
+Modulo schedule
+===============
+
+Each partition has L rotators, with L one of 3, 4, 6, 8 and 9, so that
+P = 72 / L is whole. A tone is admitted only in a cycle where the global phase
+counter (mod P) is 0, so one tone in either direction enters every P cycles.
+
+Both directions use one table of 72 slots. Slot s names a rotator SLOT_ROT[s]
+and an issue offset SLOT_OFS[s] from admission, and each direction places its
+operations in those slots. Every pair (SLOT_ROT, SLOT_OFS mod P) is unique, so
+two tones admitted any multiple of P apart never meet on a rotator, whatever
+their directions. The table is generated from the reference model
+(``model/gen_schedule.py``, written as the package ``csx_sched_pkg``). The
+generator checks slot uniqueness, checks for collisions at every admission
+distance k * P up to TONE_LAT for both direction mixes, checks every RAW, WAR
+and WAW dependency of the program order against ROT_LAT, and executes the table
+cycle by cycle against the sequential algorithm for both directions.
+
+The figures below are printed by
+``python3 model/gen_schedule.py --L 8 --out /tmp/x.sv`` (and the same with the
+other values of L). TONE_LAT is the offset from admission at which the last
+result is visible. The dependency bound is twelve dependent passes of 20 cycles,
+240 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - P
+     - ROT_LAT
+     - TONE_LAT
+     - Tones in flight
+   * - 3
+     - 24
+     - 20
+     - 247
+     - 11
+   * - 4
+     - 18
+     - 20
+     - 240
+     - 14
+   * - 6
+     - 12
+     - 20
+     - 247
+     - 21
+   * - 8
+     - 9
+     - 20
+     - 240
+     - 27
+   * - 9
+     - 8
+     - 20
+     - 244
+     - 31
+
+The context file holds one context (32 values of 18 bits and 16 angles of 16
+bits, 832 bits) for each tone in flight, less the registers that the schedule
+never reads. At L = 8 that is up to 27 contexts, the largest item of the
+partition after the rotators, and the first synthesis decides whether L = 8 fits
+the planned cell count.
+
+Store and read path
+===================
+
+A partition's 512 words sit in two banks of 256 rows. For matrix index i the
+partition is i[1:0], the word address is a = i[10:2], the bank is the XOR of the
+nine bits of a and the row is a[8:1]. Each bank is three fakeram_256x128
+(u_bank0_sram0..2, u_bank1_sram0..2) holding bits [127:0], [255:128] and
+[383:256] of the word. Because bases are multiples of 4, tone g of a station
+lives in partition g mod 4, the partition that rebuilt it. Parity banking
+spreads both the reads of one tone across stations and the reads of neighbouring
+tones of one station over the two banks.
+
+The read path is the block's tightest structure. The port budgets leave 248 ps
+inside the block at each end, so each end has its register next to the pins, and
+the partition registers its broadcast and its answer at its south edge. Edges
+are counted from the edge n that accepts a request at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Edge
+     - Register
+     - Place
+   * - n
+     - request register
+     - top, east end
+   * - n+1
+     - partition read register (rd_valid, rd_index)
+     - each partition, store edge
+   * - n+2
+     - SRAM address capture (through the BIST multiplexer), ce on the
+       addressed bank only
+     - partition store
+   * - n+3
+     - partition output register, bank select, zero unless addressed
+     - partition, store edge
+   * - n+4
+     - gather register after the OR chain
+     - top, east end
+   * - n+5
+     - response register driving pc_rsp_valid and pc_rsp_data
+     - top, east end at the pins
+
+The precoder samples at n+6, so the latency is 6 cycles from acceptance. A
+request waits at most one cycle for pc_req_ready, so the latency from the first
+cycle of pc_req_valid is at most 7, the limit. No stage is in reserve.
+
+Reads have priority in the store. A rebuilt word waits in the write buffer
+(8 entries, oldest first). In each SRAM cycle (edge n+2) the oldest buffered
+write whose bank is not read in that cycle is written, one write per cycle,
+across all three SRAMs of its bank at once. A partition raises wr_urgent while
+its oldest write has waited 16 cycles or more, and holds it until that write is
+done. The top registers wr_urgent and then drops pc_req_ready for exactly one
+cycle, provided at least P cycles have passed since the last low cycle. No
+request is accepted at the edge n that ends that cycle, so no partition reads at
+edge n+2, and every partition with a waiting write uses that free SRAM cycle. A
+partition writes only into a cycle that it has seen free. Since P is at
+least 8, pc_req_ready is never low two cycles in a row, and one free cycle every
+P cycles matches the rate of one rebuilt word every P cycles.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - Functional and BIST
+     - Scan shift
+     - Domain
+   * - clk_core
+     - 709 ps (1.41 GHz)
+     - 10 ns
+     - datapath, store, directory, BIST engines, core side of the APB registers
+   * - clk_apb
+     - 10 ns (100 MHz)
+     - not used (APB flops moved onto clk_core)
+     - APB interface and its half of the handshake
+   * - clk_tck
+     - 20 ns (50 MHz)
+     - 20 ns
+     - TAP
+
+The three clocks are asynchronous to one another. The crossings are the APB
+four-phase handshake (request into the core and acknowledge back, each through
+``csx_sync``), the core's "cannot serve" level to the APB side, test_mode and
+bist_mode from the TAP into the core (u_sync_test_mode, u_sync_bist_mode), the
+BIST status from the core to the TAP (done is synchronized, and the fail bits are
+read through it because they are stable once done is set), and the reset
+synchronizers. In shift mode ``csx_clkmux``, selected by the output of
+u_sync_test_mode, moves the APB flops onto the core tree.
+
+Resets
+------
+
+Each domain has its own active-low reset port.
+
+* rst_core_n passes a three-flop synchronizer in clk_core with no asynchronous
+  reset, so it is synchronized for assertion as well as release. The core logic
+  then resets synchronously, because ASAP7 has no scan flop with an asynchronous
+  reset. A stretch counter holds the core reset for 64 clk_core cycles after the
+  synchronized release. The functional reset of the partitions and the top units
+  is the core reset OR the synchronized bist_mode. The ready registers take
+  their reset from the second synchronizer stage, so every functional ready is
+  low one cycle before the logic behind it enters reset.
+* rst_apb_n passes a three-flop synchronizer in clk_apb likewise and resets the
+  APB side only.
+* rst_tck_n (TRST) resets the TAP controller, the instruction register and the
+  test control register asynchronously (DFFASRHQNx1, not scanned), as IEEE
+  1149.1 requires, so test_mode and bist_mode are 0 after power-up even with TCK
+  stopped. Their core copies are reset by the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Reset alone
+     - Effect
+     - Kept
+   * - rst_core_n
+     - functional readies low one cycle early, then every core unit resets
+       (tones in flight, write buffers, frames in progress, read pipeline,
+       registers and counters). The APB side sees the core as unable to serve
+       and ends any access with PSLVERR = 1. After the release and the stretch
+       the readies rise and the 64-cycle directory clear runs.
+     - APB interface state, TAP state and test control. Store words already
+       written stay readable. Rebuilt words still in a write buffer are lost.
+   * - rst_apb_n
+     - APB interface and its half of the handshake return to idle. An access
+       in progress is abandoned, and a request that the core had already seen
+       completes in the core.
+     - every core register, the directory, all traffic
+   * - rst_tck_n
+     - TAP to Test-Logic-Reset, instruction IDCODE, test control 00. A set
+       test_mode or bist_mode falls in the core within three clk_core cycles,
+       with the effects of leaving that mode.
+     - all functional state in func mode
+
+Minimum lengths, derived from what each reset must clear:
+
+* rst_core_n is low for at least 4 clk_core cycles (2.84 ns at 709 ps, 40 ns in
+  shift) with clk_core running. The first synchronizer flop samples the pin with
+  no asynchronous path, so a low that falls between edges or resolves late at
+  its first edge must still be seen cleanly at later edges. Four cycles give at
+  least two clean samples whatever the phase. Every core flop resets
+  synchronously in one cycle, so the pipelines need no more. The cross-domain
+  handshake is covered by the stretch. The APB side must see the core in reset
+  through its two-flop synchronizer, which takes at most 3 clk_apb cycles
+  (30 ns, 43 clk_core cycles), and the stretch keeps the core reset for at least
+  64 clk_core cycles (45.4 ns). Even a minimum-length core reset therefore ends
+  every APB access in flight before the core serves again.
+* rst_apb_n is low for at least 4 clk_apb cycles (40 ns) with clk_apb running,
+  by the same synchronizer argument. After the release a new access waits until
+  the core's acknowledge of an abandoned access has fallen, which the core
+  drives low within three clk_core cycles of seeing the request fall.
+* rst_tck_n is asynchronous. It is low for at least one clk_tck period (20 ns)
+  with TCK running, or for any width above 1 ns with TCK stopped. TMS should be
+  held high while it is released, so the controller stays in Test-Logic-Reset
+  whatever the recovery margin to the next TCK edge.
+
+After rst_core_n rises the logic leaves reset after three synchronizer stages,
+the 64-cycle stretch and one output register, about 68 clk_core cycles (48 ns),
+and the readies rise in the same cycle. The resets may be asserted and
+released in any order and together.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 12 38
+
+   * - Mode
+     - Case analysis
+     - clk_core
+     - Active
+   * - func
+     - test_mode = 0, bist_mode = 0, scan_en = 0
+     - 709 ps
+     - everything
+   * - shift
+     - test_mode = 1, bist_mode = 0, scan_en free
+     - 10 ns
+     - scan shift and capture, APB flops on the core tree, TAP on clk_tck
+   * - bist
+     - test_mode = 0, bist_mode = 1, scan_en = 0
+     - 709 ps
+     - BIST engines and TAP
+
+test_mode and bist_mode come from the TAP's test control register. A constant does
+not pass through a flop, so the case analysis sits on the outputs of
+u_sync_test_mode and u_sync_bist_mode. These synchronizers and the TAP's flops
+are not scanned, since they hold the mode during shift.
+
+The shift mode leaves scan_en free, so one set of constraints times both the
+shift paths and the capture paths (test_mode = 1, scan_en = 0) at 100 MHz. The
+functional logic is held in reset only in bist mode. In scan mode it is not
+reset, so a capture cycle observes the real D paths of the functional logic.
+``csx_icg`` passes the clock while test_mode or scan_en is 1.
+
+While test_mode or bist_mode is 1, every functional ready and every functional
+valid output is low, and APB accesses complete with PSLVERR = 1 and no effect.
+The SRAM wrappers gate ce and we off while test_mode is 1. Even so, the
+directory clear starts whenever the functional reset ends and whenever test_mode
+falls, so that no entry is used that the scan state could have produced. Leaving BIST therefore needs no
+core reset, and after BIST every SRAM's contents are undefined.
+
+Test
+====
+
+Scan
+----
+
+Flops are replaced by scan flops after the floorplan, and chains are stitched by
+placement after the first global placement: 24 chains in each partition and 16
+at the top. The top ports scan_in[111:0] and scan_out[111:0] carry the top's
+chains on bits [15:0] and partition p's chains on bits [16 + 24p + 23 : 16 + 24p].
+Every partition chain ends in a lockup latch (``csx_lockup``, DLLx1, transparent
+while its clock is low), and a top chain gets one wherever it passes from one
+clock tree to another, for example from the APB flops behind the clock
+multiplexer to core flops. scan_en has its own buffer tree at both levels. In
+the RTL scan_out is 0, and the lockup latches stand in the netlist ready for
+stitching.
+
+Memory BIST
+-----------
+
+March C- runs at the core clock on all 29 SRAMs, with the compare registered
+after the SRAM output. Each partition's engine tests its six SRAMs in parallel,
+and the top engine tests the four frame buffers and the directory. A 256-word
+SRAM takes 10 operations a word, 2,560 cycles (1.8 us), plus the engine's
+pipeline. BIST starts when bist_mode rises in the core. The top BIST controller
+pulses bist_start to the four partitions and the top engine, and done is the AND
+of all engines' done.
+
+TAP
+---
+
+The TAP has a 4-bit instruction register with IDCODE, TESTCTRL (test_mode and
+bist_mode), BISTSTAT (done and 29 fail bits) and BYPASS. The codes and registers
+are in the interface document. The TAP is the only way into a test mode.
+
+Floorplan and power grid
+========================
+
+Partition
+---------
+
+A partition of 62,000 cells is about 10,500 um2 of cells after synthesis (an
+estimate at about 0.17 um2 a cell). The kit grew cell area by 8 to 24% from the
+scan netlist to routing, so we size from the upper bound, about 13,000 um2.
+
+The six fakeram_256x128 (16.72 x 84 um each) stand in one row as three mirrored
+pairs (MY and R0), each pair facing a shared channel of 8 um kept free of cells.
+The row is 3 x (2 x 16.72 + 8) = 124.3 um wide and 84 um high. A partition 130 um
+wide leaves 2.85 um a side for halos, so growth goes into height. At 64%
+utilization the 13,000 um2 need 20,300 um2 of rows. With the SRAM row and 2 um
+halos above and below it (130 x 88 um), the height is about 245 um, and
+130 x 245 um gives 64% at the upper bound.
+
+The rotator array and sequencer sit next to the north edge, where the ``cin_``, ``cout_``
+and ``rin_`` ports are. The store sits next to the south edge: the SRAM row with a
+band of rows between it and the edge holding the bank select and output
+registers, next to the ``rd_`` and wr_urgent ports. The SRAM clock pins are
+balanced with their flops, and the 50 ps SRAM hold time is met with two to three
+buffers on each SRAM input. All four copies are placed R0 with the same pin
+order.
+
+Top
+---
+
+The partitions stand in a row from west to east with cell-free channels of
+10 um (at most 12 um): 4 x 130 + 3 x 10 = 550 um. A 2:1 outline of 670 x 335 um
+leaves a cap of 60 um at each end and a strip of 45 um above and below the row.
+Partitions route M1 to M6 and the top M1 to M7. M7 is vertical, so no east-west
+top signal can cross a partition and the long buses run in the strips.
+
+* North strip: the input broadcast (384 bits and control), the compressed words
+  to the packer, the reconstruction inputs from the parser.
+* South strip: the read gather, one 384-bit bus into which each partition ORs
+  its word at its own tap, the read address broadcast, wr_urgent, APB, TAP,
+  directory, BIST control and the scan pins.
+* West cap: channel input pins, input stage, receive buffer SRAMs and parser,
+  with the ``rx_`` pins at the west end of the north edge.
+* East cap: precoder pins, read port, transmit buffer SRAMs and packer, with the
+  ``tx_`` pins at the east end of the north edge.
+
+A 45 um strip has about 940 horizontal M4 tracks (48 nm pitch) and 700 M6 tracks
+(64 nm). The densest north cut, between partitions 1 and 2, carries about 800
+wires (the input broadcast, two partitions' reconstruction inputs and two
+partitions' compressed words), and the south strip about 400 (the passing gather
+bus and the broadcast), so both stay near or below half of the tracks.
+
+Power grid
+----------
+
+Power comes from bumps at a 50 um pitch over the whole outline, 13 x 7 sites on
+the 670 x 335 um top, on M9 (vertical) and M8 (horizontal). The top's grid runs
+M9, M8 and M7 down to the partitions' M6 supply pins. Inside a partition the M1
+rails are fed by M5 and M6 straps, and M5 crosses the SRAMs' M4 supply pins. The
+SRAM row is the densest load: six SRAMs at 4 mW in 124.3 x 84 um are about
+2.3 W/mm2 at the workload, so the grid is denser over it. For sign-off each bump
+is a set of source points on the M9 straps under its pad (about 20 um), not a
+single point.
+
+Budgets
+=======
+
+Timing
+------
+
+The period is 1 / 1.41 GHz = 709 ps at SS, 0.63 V, 100 C with 5% OCV, with 21 ps
+setup and 8 ps hold uncertainty. Hold is also met at FF, in every mode. Port
+budgets count from the mean clock arrival at the port registers, so clock
+insertion cancels. The port registers of one interface are placed together on
+one branch of the tree and lie within 30 ps of their mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Ports
+     - Outside
+     - Inside
+     - Note
+   * - ``pc_``
+     - 461 ps (65%)
+     - 248 ps
+     - the precoder sits across the die
+   * - ``ch_``
+     - 319 ps
+     - 390 ps
+     -
+   * - ``tx_``, ``rx_``
+     - 355 ps
+     - 354 ps
+     -
+   * - ``apb_``
+     - 4 ns
+     - 6 ns
+     - of 10 ns
+   * - jtag_tms, jtag_tdi
+     - 8 ns
+     - 12 ns
+     - of 20 ns, captured on the rising edge
+   * - jtag_tdo
+     - 8 ns
+     - 2 ns
+     - launched on the falling edge, 10 ns before the capturing edge
+
+The inside figures include the port register's setup or clock-to-output and the
+21 ps setup uncertainty.
+
+Partition ports are plan figures, checked by flat timing across the hierarchy.
+Every partition port is registered next to its pin, so the top's wire gets most
+of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of a path between the levels
+     - Plan figure
+   * - inside the partition, at each input and each output port
+     - 60 ps
+   * - the top's wire, its OR gates or buffers, and the top register's
+       clock-to-output or setup
+     - 589 ps
+   * - setup uncertainty (21 ps) and the clock arrival difference between
+       the levels' port registers (39 ps)
+     - 60 ps
+   * - total
+     - 709 ps
+
+The partition's constraints therefore carry input and output delays of 649 ps.
+The longest top wires (the gather from partition 0 to the east end, the read
+broadcast back, and the input broadcast to partition 3) are about 500 um long
+and are buffered in the strips.
+
+Throughput and latency
+----------------------
+
+A partition completes one tone in either direction every P = 72 / L cycles, 9 at
+L = 8. The four partitions together take 4 / P tones a cycle, about 627 million
+tones a second at L = 8. A 996-tone sounding then takes about 2,240 cycles
+(1.6 us), while its four frames need only 755 beats of the transmit port. The
+workload run reports slots_per_tone as L times the measured cycles per completed
+tone per partition, which must not exceed 72.
+
+The read latency is 6 cycles from acceptance and at most 7 from the first cycle
+of pc_req_valid. The read port takes one request a cycle, less at most one cycle
+in every P while writes are urgent (8 in 9 at L = 8 in the worst case).
+
+Power and IR drop
+-----------------
+
+The limit is 3% static drop at 1.25 times the power of the sustained workload
+(compression and reconstruction at full rate and a precoder read every cycle).
+Static drop is linear in current, so this is 2.4% at the workload power. The
+levels' drops add, so we share it out: the top (bumps to partition pins) gets
+1.9% and the partition 0.5%. At 0.63 V these are 12.0 mV and 3.2 mV. For the IR
+analysis each 256x128 SRAM draws 4 mW and the 64x28 1 mW, each accessed every
+cycle. The SRAM power rests on the kit's typical-only fakeram_256x128 view, so
+the IR figures are estimates.
+
+Cells, hold buffers and threshold voltages
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Budget
+     - Derivation
+   * - hold buffers
+     - under 7% of cell area
+     - 6 SRAMs x 138 inputs = 828 inputs, 2 to 3 buffers each of 0.058 to
+       0.073 um2, is 97 to 181 um2, 0.9 to 1.7% of 10,500 um2. The rest is
+       for the lockup latch and scan paths at FF in shift.
+   * - SLVT cells
+     - under 35% of cells
+     - one micro-rotation per stage is about 510 ps at SS in RVT (estimate),
+       so SLVT is kept for the SRAM-side multiplexers and the read path ends
+   * - skew
+     - 60 ps in a partition, 120 ps across the hierarchy
+     - SRAM clock pins balanced with their flops, no early SRAM clock
+   * - utilization
+     - 64% in a partition
+     - 13,000 um2 at the upper growth bound in 20,300 um2 of rows
+   * - channels
+     - at most 12 um
+     - 10 um planned
+   * - chain length
+     - within 2% at each level
+     - flops of a partition / 24 and flops of the top / 16. At about 8,800
+       flops a partition (estimate) a chain holds about 367 flops, and chains
+       differ by at most 7.
+   * - cells
+     - 62,000 a partition, 25,000 at the top
+     - 4 x 62,000 + 25,000 = 273,000, the planned 275,000
+
+First synthesis
+---------------
+
+The cell counts and the choice of L are filled from the first synthesis.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+     - L
+   * - partition
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - top
+     - not yet measured
+     - not yet measured
+     - not yet measured
+     - does not apply
