@@ -1,0 +1,569 @@
+// Frame parser: receive buffer, frame checks, directory lookup and tone distribution to the partitions.
+module csx_parser (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          func_ready_en,
+  input  logic          test_mode,
+  input  logic          dir_busy,
+
+  // RECEIVE STREAM
+  input  logic          rx_tvalid,
+  output logic          rx_tready,
+  input  logic [127:0]  rx_tdata,
+  input  logic          rx_tlast,
+
+  // DIRECTORY LOOKUP
+  output logic          lookup_req,
+  output logic [5:0]    lookup_slot,
+  input  logic          lookup_ack,
+  input  logic [27:0]   lookup_entry,
+
+  // PARTITION INPUTS
+  output logic [3:0]    part_rin_valid,
+  output logic [95:0]   part_rin_data,
+  output logic [8:0]    part_rin_addr,
+  input  logic [3:0]    part_rin_credit,
+
+  // EVENTS
+  output logic          ev_rx_frame,
+  output logic          ev_rx_drop_crc,
+  output logic          ev_rx_drop_len,
+  output logic          ev_rx_drop_dir,
+
+  // BIST
+  input  logic          bist_mode,
+  input  logic          bist_ce,
+  input  logic          bist_we,
+  input  logic [7:0]    bist_addr,
+  input  logic [127:0]  bist_wdata,
+  output logic [255:0]  bist_rdata
+);
+
+  localparam int QUEUE_DEPTH = 3;
+  localparam int FETCH_DEPTH = 2;
+  localparam int RIN_CREDITS = 2;
+
+  // PORT REGISTERS
+  logic         pin_valid;
+  logic         pin_ready;
+  logic [127:0] pin_data;
+  logic         pin_last;
+  logic         ready_q;
+  logic         pin_taken;
+
+  always_ff @(posedge clk) begin
+    pin_valid <= rx_tvalid;
+    pin_data  <= rx_tdata;
+    pin_last  <= rx_tlast;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pin_ready <= 1'b0;
+    else
+      pin_ready <= rx_tready;
+  end
+
+  assign rx_tready = ready_q & ~test_mode;
+  assign pin_taken = pin_valid & pin_ready;
+
+  // BEAT QUEUE
+  // Each beat enters with its share of the CRC already summed, because the XOR tree does not fit behind
+  // the queue read in one cycle.
+  logic [127:0] queue_data [QUEUE_DEPTH];
+  logic [31:0]  queue_crc  [QUEUE_DEPTH];
+  logic         queue_last [QUEUE_DEPTH];
+  logic [31:0]  crc_data_term;
+  logic [1:0]   queue_head;
+  logic [1:0]   queue_tail;
+  logic [1:0]   queue_count;
+  logic [1:0]   queue_count_next;
+  logic         queue_pop;
+
+  always_ff @(posedge clk) begin
+    if (pin_taken) begin
+      queue_data[queue_tail] <= pin_data;
+      queue_crc[queue_tail]  <= crc_data_term;
+      queue_last[queue_tail] <= pin_last;
+    end
+  end
+
+  assign queue_count_next = queue_count + 2'(pin_taken) - 2'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (pin_taken)
+        queue_tail <= (queue_tail == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_tail + 2'd1;
+      if (queue_pop)
+        queue_head <= (queue_head == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_head + 2'd1;
+      queue_count <= queue_count_next;
+    end
+  end
+
+  // READY
+  // Because rx_tready is registered, a beat may still arrive in the cycle after it falls. Room is kept for
+  // the beat in the port register and for one more.
+  always_ff @(posedge clk) begin
+    if (rst)
+      ready_q <= 1'b0;
+    else
+      ready_q <= func_ready_en && !dir_busy
+              && (3'(queue_count_next) + 3'(rx_tready) + 3'd1 <= 3'(QUEUE_DEPTH));
+  end
+
+  // FRAME WRITER
+  // A frame takes a buffer at its header beat and keeps it until it is dropped or fully parsed. Beats past
+  // the buffer are accepted and discarded up to tlast, and the frame is then dropped for its length.
+  logic [127:0] head_data;
+  logic         head_last;
+  logic         in_frame;
+  logic [1:0]   buffer_busy;
+  logic [1:0]   buffer_claim;
+  logic [1:0]   buffer_release;
+  logic         free_buffer;
+  logic         write_buffer_sel;
+  logic [8:0]   beat_index;
+  logic [8:0]   expected_beats;
+  logic         count_bad;
+  logic [5:0]   header_slot    [2];
+  logic [10:0]  header_first_g [2];
+  logic [8:0]   header_count   [2];
+  logic [8:0]   head_count;
+  logic         length_bad;
+  logic         beat_write;
+
+  assign head_data   = queue_data[queue_head];
+  assign head_last   = queue_last[queue_head];
+  assign head_count  = head_data[40:32];
+  assign free_buffer = buffer_busy[0];
+  assign queue_pop   = queue_count != 2'd0 && (in_frame || !(&buffer_busy));
+  assign beat_write  = queue_pop && in_frame && !head_last && beat_index <= 9'd256;
+  assign length_bad  = !in_frame || count_bad || beat_index >= 9'd256 || beat_index + 9'd1 != expected_beats;
+
+  always_comb begin
+    buffer_claim = '0;
+    if (queue_pop && !in_frame)
+      buffer_claim[free_buffer] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_frame   <= 1'b0;
+      beat_index <= '0;
+    end else if (queue_pop) begin
+      in_frame <= !head_last;
+      if (!in_frame)
+        beat_index <= 9'd1;
+      else if (beat_index != 9'd511)
+        beat_index <= beat_index + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop && !in_frame) begin
+      write_buffer_sel            <= free_buffer;
+      header_slot[free_buffer]    <= head_data[5:0];
+      header_first_g[free_buffer] <= head_data[18:8];
+      header_count[free_buffer]   <= head_count;
+      count_bad                   <= head_count == 9'd0 || head_count > 9'd256;
+      expected_beats              <= 9'd2 + 9'((10'(head_count) * 10'd3 + 10'd3) >> 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (rst)
+        buffer_busy[b] <= 1'b0;
+      else if (buffer_claim[b])
+        buffer_busy[b] <= 1'b1;
+      else if (buffer_release[b])
+        buffer_busy[b] <= 1'b0;
+    end
+  end
+
+  // BUFFER WRITE REGISTER
+  logic         write_valid;
+  logic         write_buffer;
+  logic [7:0]   write_addr;
+  logic [127:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      write_valid <= 1'b0;
+    else
+      write_valid <= beat_write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_write) begin
+      write_buffer <= write_buffer_sel;
+      write_addr   <= 8'(beat_index - 9'd1);
+      write_data   <= head_data;
+    end
+  end
+
+  // CRC CHECK
+  // The CRC register holds the sum over the beats before the one in the check stage, so the last beat
+  // compares its own word against it.
+  logic         check_valid;
+  logic         check_last;
+  logic         check_length_bad;
+  logic         check_buffer;
+  logic [31:0]  check_word;
+  logic [31:0]  crc_part;
+  logic [31:0]  crc_q;
+  logic [31:0]  crc_state_term;
+
+  csx_crc32 u_crc_data (
+    .crc_in  (32'd0),
+    .data    (pin_data),
+    .crc_out (crc_data_term)
+  );
+
+  csx_crc32 u_crc_state (
+    .crc_in  (crc_q),
+    .data    (128'd0),
+    .crc_out (crc_state_term)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      check_valid <= 1'b0;
+    else
+      check_valid <= queue_pop;
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      check_last       <= head_last;
+      check_length_bad <= length_bad;
+      check_buffer     <= in_frame ? write_buffer_sel : free_buffer;
+      check_word       <= head_data[31:0];
+      crc_part         <= queue_crc[queue_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || (check_valid && check_last))
+      crc_q <= '1;
+    else if (check_valid)
+      crc_q <= crc_state_term ^ crc_part;
+  end
+
+  // FRAME STATUS
+  logic       status_valid;
+  logic       status_length_bad;
+  logic       status_crc_bad;
+  logic       status_buffer;
+  logic       frame_good;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      status_valid <= 1'b0;
+    else
+      status_valid <= check_valid && check_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid && check_last) begin
+      status_length_bad <= check_length_bad;
+      status_crc_bad    <= ~crc_q != check_word;
+      status_buffer     <= check_buffer;
+    end
+  end
+
+  assign frame_good = status_valid && !status_length_bad && !status_crc_bad;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_rx_drop_len <= 1'b0;
+      ev_rx_drop_crc <= 1'b0;
+    end else begin
+      ev_rx_drop_len <= status_valid && status_length_bad;
+      ev_rx_drop_crc <= status_valid && !status_length_bad && status_crc_bad;
+    end
+  end
+
+  // PARSE QUEUE
+  // Checked frames wait here in arrival order, at most one per buffer.
+  logic       ready_buffer [2];
+  logic [1:0] ready_count;
+  logic       ready_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_count <= '0;
+    end else begin
+      ready_count <= ready_count + 2'(frame_good) - 2'(ready_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_pop) begin
+      ready_buffer[0] <= ready_buffer[1];
+      if (frame_good)
+        ready_buffer[ready_count == 2'd1 ? 0 : 1] <= status_buffer;
+    end else if (frame_good) begin
+      ready_buffer[ready_count == 2'd0 ? 0 : 1] <= status_buffer;
+    end
+  end
+
+  // PARSE CONTROL
+  typedef enum logic [1:0] {
+    PARSE_IDLE,
+    PARSE_LOOKUP,
+    PARSE_CHECK,
+    PARSE_STREAM
+  } parse_state_t;
+
+  parse_state_t parse_state;
+  logic         parse_buffer;
+  logic         entry_valid;
+  logic [10:0]  entry_base;
+  logic [11:0]  entry_limit;
+  logic [11:0]  end_g;          // first_g + count of the frame being parsed
+  logic [12:0]  end_address;
+  logic         entry_ok;
+  logic [10:0]  tone_address;
+  logic [8:0]   tones_left;
+  logic [7:0]   fetch_index;
+  logic [7:0]   fetch_beats;
+  logic [1:0]   phase;
+  logic         emit;
+  logic         last_tone;
+
+  assign ready_pop   = parse_state == PARSE_IDLE && ready_count != 2'd0;
+  assign end_address = 13'(entry_base) + 13'(end_g);
+  assign entry_ok    = entry_valid && end_g <= entry_limit && end_address <= 13'd2048;
+  assign last_tone   = emit && tones_left == 9'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parse_state    <= PARSE_IDLE;
+      lookup_req     <= 1'b0;
+      ev_rx_frame    <= 1'b0;
+      ev_rx_drop_dir <= 1'b0;
+    end else begin
+      lookup_req     <= 1'b0;
+      ev_rx_frame    <= 1'b0;
+      ev_rx_drop_dir <= 1'b0;
+      case (parse_state)
+        PARSE_IDLE: begin
+          if (ready_pop) begin
+            parse_state <= PARSE_LOOKUP;
+            lookup_req  <= 1'b1;
+          end
+        end
+        PARSE_LOOKUP: begin
+          if (lookup_ack)
+            parse_state <= PARSE_CHECK;
+        end
+        PARSE_CHECK: begin
+          parse_state    <= entry_ok ? PARSE_STREAM : PARSE_IDLE;
+          ev_rx_frame    <= entry_ok;
+          ev_rx_drop_dir <= !entry_ok;
+        end
+        default: begin
+          if (last_tone)
+            parse_state <= PARSE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_pop) begin
+      parse_buffer <= ready_buffer[0];
+      lookup_slot  <= header_slot[ready_buffer[0]];
+    end
+    if (parse_state == PARSE_LOOKUP)
+      end_g <= 12'(header_first_g[parse_buffer]) + 12'(header_count[parse_buffer]);
+    if (parse_state == PARSE_LOOKUP && lookup_ack) begin
+      entry_valid <= lookup_entry[27];
+      entry_base  <= lookup_entry[26:16];
+      entry_limit <= lookup_entry[11:0];
+    end
+  end
+
+  always_comb begin
+    buffer_release = '0;
+    if (status_valid && !frame_good)
+      buffer_release[status_buffer] = 1'b1;
+    if ((parse_state == PARSE_CHECK && !entry_ok) || last_tone)
+      buffer_release[parse_buffer] = 1'b1;
+  end
+
+  // PAYLOAD FETCH
+  logic [127:0] sram_rdata [2];
+  logic [127:0] fetch_data [FETCH_DEPTH];
+  logic         fetch_head;
+  logic         fetch_tail;
+  logic [1:0]   fetch_used;
+  logic         fetch_issue;
+  logic         fetch_issue_q;
+  logic         fetch_pop;
+
+  assign fetch_issue = parse_state == PARSE_STREAM && fetch_index != fetch_beats
+                    && fetch_used + 2'(fetch_issue_q) + 2'd1 <= 2'(FETCH_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_issue_q <= 1'b0;
+      fetch_head    <= '0;
+      fetch_tail    <= '0;
+      fetch_used    <= '0;
+    end else begin
+      fetch_issue_q <= fetch_issue;
+      if (fetch_issue_q)
+        fetch_tail <= !fetch_tail;
+      if (fetch_pop)
+        fetch_head <= !fetch_head;
+      fetch_used <= fetch_used + 2'(fetch_issue_q) - 2'(fetch_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_issue_q)
+      fetch_data[fetch_tail] <= sram_rdata[parse_buffer];
+  end
+
+  always_ff @(posedge clk) begin
+    if (parse_state == PARSE_CHECK) begin
+      fetch_index <= '0;
+      fetch_beats <= 8'((11'(header_count[parse_buffer]) * 11'd3 + 11'd3) >> 2);
+    end else if (fetch_issue) begin
+      fetch_index <= fetch_index + 8'd1;
+    end
+  end
+
+  // TONE UNPACK
+  // Four tones come out of three beats. A tone takes one beat from the fetch queue, except the fourth,
+  // which is already whole in the carry.
+  logic [1:0]   credits [4];
+  logic [3:0]   credit_pulse;
+  logic [1:0]   target;
+  logic [127:0] fetch_head_data;
+  logic [95:0]  carry;
+  logic [95:0]  tone;
+  logic         need_beat;
+
+  assign target          = tone_address[1:0];
+  assign fetch_head_data = fetch_data[fetch_head];
+  assign need_beat       = phase != 2'd3;
+  assign emit            = parse_state == PARSE_STREAM && tones_left != 9'd0
+                        && (!need_beat || fetch_used != 2'd0) && credits[target] != 2'd0;
+  assign fetch_pop       = emit && need_beat;
+
+  always_comb begin
+    case (phase)
+      2'd0: tone = fetch_head_data[95:0];
+      2'd1: tone = {fetch_head_data[63:0], carry[31:0]};
+      2'd2: tone = {fetch_head_data[31:0], carry[63:0]};
+      default: tone = carry;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (parse_state == PARSE_CHECK) begin
+      tone_address <= entry_base + header_first_g[parse_buffer];
+      tones_left   <= header_count[parse_buffer];
+      phase        <= '0;
+    end else if (emit) begin
+      tone_address <= tone_address + 11'd1;
+      tones_left   <= tones_left - 9'd1;
+      phase        <= phase + 2'd1;
+      case (phase)
+        2'd0: carry <= {64'd0, fetch_head_data[127:96]};
+        2'd1: carry <= {32'd0, fetch_head_data[127:64]};
+        2'd2: carry <= fetch_head_data[127:32];
+        default: carry <= carry;
+      endcase
+    end
+  end
+
+  // PARTITION CREDITS
+  always_ff @(posedge clk) begin
+    if (rst)
+      credit_pulse <= '0;
+    else
+      credit_pulse <= part_rin_credit;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (rst)
+        credits[p] <= 2'(RIN_CREDITS);
+      else
+        credits[p] <= credits[p] - 2'(emit && target == 2'(p)) + 2'(credit_pulse[p]);
+    end
+  end
+
+  // PARTITION BUS
+  always_ff @(posedge clk) begin
+    if (rst)
+      part_rin_valid <= '0;
+    else
+      part_rin_valid <= emit ? 4'b0001 << target : 4'b0000;
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      part_rin_data <= tone;
+      part_rin_addr <= tone_address[10:2];
+    end
+  end
+
+  // RECEIVE BUFFER
+  logic fetch_read;
+
+  assign fetch_read = fetch_issue;
+
+  for (genvar b = 0; b < 2; b++) begin : g_rxbuf
+    logic       write_here;
+    logic       read_here;
+
+    assign write_here = write_valid && write_buffer == 1'(b);
+    assign read_here  = fetch_read && parse_buffer == 1'(b);
+
+    if (b == 0) begin : g_sram0
+      csx_sram_256x128 u_rxbuf0 (
+        .clk        (clk),
+        .ce         (write_here || read_here),
+        .we         (write_here),
+        .addr       (write_here ? write_addr : fetch_index),
+        .wdata      (write_data),
+        .rdata      (sram_rdata[0]),
+        .bist_mode  (bist_mode),
+        .bist_ce    (bist_ce),
+        .bist_we    (bist_we),
+        .bist_addr  (bist_addr),
+        .bist_wdata (bist_wdata),
+        .test_mode  (test_mode)
+      );
+    end else begin : g_sram1
+      csx_sram_256x128 u_rxbuf1 (
+        .clk        (clk),
+        .ce         (write_here || read_here),
+        .we         (write_here),
+        .addr       (write_here ? write_addr : fetch_index),
+        .wdata      (write_data),
+        .rdata      (sram_rdata[1]),
+        .bist_mode  (bist_mode),
+        .bist_ce    (bist_ce),
+        .bist_we    (bist_we),
+        .bist_addr  (bist_addr),
+        .bist_wdata (bist_wdata),
+        .test_mode  (test_mode)
+      );
+    end
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_here && read_here));
+  end
+
+  assign bist_rdata = {sram_rdata[1], sram_rdata[0]};
+
+endmodule
