@@ -1,0 +1,27 @@
+# CORE GRID
+# The cell rails and the M5 and M6 straps follow the partitions' own grid. M7 runs over the
+# partitions and meets their M6 supply pins; M8 and M9 carry the bumps' current at 25 um, so
+# that each supply has a strap under every 50 um bump column. The cut pitches keep pdngen's via
+# arrays above M6 within the spacing rules of the kit.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+cell_rails core
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells csx_part -halo {0.0 0.0 0.0 0.0}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMS
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x28} -halo {0.0 0.0 0.0 0.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.2
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

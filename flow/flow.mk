@@ -1,0 +1,124 @@
+# The including Makefile keeps its own default goal.
+flow_default_goal := $(.DEFAULT_GOAL)
+include tools/tools.mk
+
+# PLATFORM
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+
+# RVT comes first and gives the flops and clock buffers; SLVT is allowed but counted.
+FLOW_VT ?= RVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+corner_libs = $(foreach vt,$(FLOW_VT), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+CELL_LEFS = $(foreach vt,$(FLOW_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and the scan flops are swapped in later by script.
+# The kit's only full adder (FAx1) has a weak carry output, and ripples of it came out 170 ps
+# slower after placement than synthesis had estimated, so adders are built from gates.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* FAx1*
+
+# LEVELS
+LEVELS = csx_part csx_top
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+FILES_csx_part ?= $(eval FILES_csx_part := $(call design_files,csx_part))$(FILES_csx_part)
+FILES_csx_top ?= $(eval FILES_csx_top := $(call design_files,csx_top))$(FILES_csx_top)
+
+MACRO_LIBS_csx_part = $(LIB_DIR)/fakeram_256x128.lib
+MACRO_LEFS_csx_part = $(LEF_DIR)/fakeram_256x128.lef
+BLACKBOXES_csx_part =
+DENSITY_csx_part = 0.62
+
+# The top is placed against the placed partition's abstract and its slow-corner view.
+MACRO_LIBS_csx_top = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x28.lib
+MACRO_LEFS_csx_top = $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_64x28.lef build/csx_part/csx_part.lef
+VIEW_LIBS_csx_top = build/csx_part/csx_part_SS.lib
+BLACKBOXES_csx_top = csx_part
+DENSITY_csx_top = 0.55
+
+# CONTENT STAMPS
+# A stage reruns only when the sum of its inputs and settings changes: the .sum file is
+# rewritten only then, and the stage's outputs depend on it.
+FORCE:
+define content_sum
+	@mkdir -p $(dir $(1))
+	@{ cat $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+define level_rules
+# SYNTHESIS
+build/$(1)/synth.sum: FORCE
+	$$(call content_sum,$$@,$$(FILES_$(1)) constraints/$(1)_func.sdc tools/synth.tcl tools/tools.mk flow/flow.mk,$$(FILES_$(1)) $$(FLOW_VT) $$(DONT_USE) $$(BLACKBOXES_$(1)))
+
+build/$(1)/synth.v: build/$(1)/synth.sum
+	SYNTH_TOP=$(1) SYNTH_OUT=build/$(1) SYNTH_THREADS=$$(SYNTH_THREADS) \
+	SYNTH_FILES="$$(FILES_$(1))" SYNTH_SDC=constraints/$(1)_func.sdc \
+	SYNTH_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1))" SYNTH_DONT_USE="$$(DONT_USE)" \
+	SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" \
+	$$(SYNTH) > build/$(1)/synth.log 2>&1
+
+synth-$(1): build/$(1)/synth.v
+
+# LAYOUT STAGES
+flow_env_$(1) = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	FLOW_SDC=constraints/$(1)_func.sdc FLOW_DENSITY=$$(DENSITY_$(1)) \
+	FLOW_LEFS="$$(CELL_LEFS) $$(MACRO_LEFS_$(1))" FLOW_DONT_USE="$$(DONT_USE)"
+
+build/$(1)/floorplan.sum: build/$(1)/synth.v $$(filter build/%,$$(MACRO_LEFS_$(1)) $$(VIEW_LIBS_$(1))) FORCE
+	$$(call content_sum,$$@,build/$(1)/synth.v $$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl) constraints/$(1)_func.sdc $$(filter build/%,$$(MACRO_LEFS_$(1)) $$(VIEW_LIBS_$(1))),$$(FLOW_VT))
+
+build/$(1)/floorplan.odb: build/$(1)/floorplan.sum
+	$$(flow_env_$(1)) FLOW_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1)) $$(VIEW_LIBS_$(1))" \
+	$$(PNR) flow/lib/floorplan.tcl > build/$(1)/floorplan.log 2>&1
+
+floorplan-$(1): build/$(1)/floorplan.odb
+
+build/$(1)/place.sum: build/$(1)/floorplan.odb FORCE
+	$$(call content_sum,$$@,build/$(1)/floorplan.sum flow/lib/setup.tcl flow/lib/place.tcl,$$(DENSITY_$(1)) $$(DONT_USE))
+
+build/$(1)/place.odb: build/$(1)/place.sum
+	$$(flow_env_$(1)) FLOW_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1)) $$(VIEW_LIBS_$(1))" \
+	$$(PNR) flow/lib/place.tcl > build/$(1)/place.log 2>&1
+
+place-$(1): build/$(1)/place.odb
+
+build/$(1)/cts.sum: build/$(1)/place.odb FORCE
+	$$(call content_sum,$$@,build/$(1)/place.sum flow/lib/setup.tcl flow/lib/cts.tcl,$$(DONT_USE))
+
+build/$(1)/cts.odb: build/$(1)/cts.sum
+	$$(flow_env_$(1)) FLOW_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1)) $$(VIEW_LIBS_$(1))" \
+	$$(PNR) flow/lib/cts.tcl > build/$(1)/cts.log 2>&1
+
+cts-$(1): build/$(1)/cts.odb
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS
+# The abstract and one timing view per corner, each corner in a session of its own.
+build/csx_part/views.sum: build/csx_part/place.odb FORCE
+	$(call content_sum,$@,build/csx_part/place.sum flow/lib/views.tcl,$(FLOW_VT))
+
+VIEW_CORNERS = SS TT FF
+build/csx_part/csx_part.lef $(foreach corner,$(VIEW_CORNERS),build/csx_part/csx_part_$(corner).lib) &: build/csx_part/views.sum
+	$(foreach corner,$(VIEW_CORNERS),$(flow_env_csx_part) FLOW_CORNER=$(corner) \
+	FLOW_LIBS="$(call corner_libs,$(corner)) $(MACRO_LIBS_csx_part)" \
+	$(PNR) flow/lib/views.tcl > build/csx_part/views_$(corner).log 2>&1 &&) true
+
+views-csx_part: build/csx_part/csx_part_SS.lib
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+.PHONY: FORCE synth floorplan place views-csx_part
+
+.DEFAULT_GOAL := $(flow_default_goal)

@@ -1,0 +1,128 @@
+source flow/lib/setup.tcl
+read_stage floorplan
+set_dont_use $::env(FLOW_DONT_USE)
+
+# PORT REGISTERS
+# Every port is registered next to its pin. The register that a port reaches through a chain of
+# single-fanout gates (buffers, or the hold mux of an enabled register) is held at the core edge
+# beside its pin during global placement, then freed for legalization. Clock ports and ports that
+# fan out or reach a macro first are left alone.
+proc port_register {net direction depth} {
+  if {$depth > 4} {
+    return ""
+  }
+  set next {}
+  foreach iterm [$net getITerms] {
+    if {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+      lappend next $iterm
+    }
+  }
+  if {[llength $next] != 1} {
+    return ""
+  }
+  set inst [[lindex $next 0] getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return ""
+  }
+  if {[$master isSequential]} {
+    return $inst
+  }
+  foreach iterm [$inst getITerms] {
+    set follow [expr {$direction eq "INPUT" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+    if {$follow && [$iterm getNet] ne "NULL"} {
+      return [port_register [$iterm getNet] $direction [expr {$depth + 1}]]
+    }
+  }
+  return ""
+}
+
+# Each register takes the free spot nearest its pin, filling rows inward from the core edge.
+proc hold_near {inst x y inward} {
+  global occupied core_box row_height
+  set width [[$inst getMaster] getWidth]
+  set base [expr {int(($y - [$core_box yMin]) / $row_height)}]
+  for {set step 0} {$step < 40} {incr step} {
+    set row [expr {$base + $inward * $step}]
+    set row_y [expr {[$core_box yMin] + $row * $row_height}]
+    if {$row_y < [$core_box yMin] || $row_y + $row_height > [$core_box yMax]} {
+      break
+    }
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4} {
+      set left [expr {$x + $shift * $width}]
+      if {$left < [$core_box xMin] || $left + $width > [$core_box xMax]} {
+        continue
+      }
+      set free 1
+      foreach {from to} [expr {[info exists occupied($row)] ? $occupied($row) : {}}] {
+        if {$left < $to && $left + $width > $from} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend occupied($row) $left [expr {$left + $width}]
+        $inst setLocation $left $row_y
+        $inst setPlacementStatus FIRM
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set core_box [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set held {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set inst [port_register $net [$bterm getIoType] 0]
+  if {$inst eq "" || [$inst getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core_box xMin]), [$core_box xMax] - 1)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core_box yMin]), [$core_box yMax] - 1)}]
+  set inward [expr {$y > ([$core_box yMin] + [$core_box yMax]) / 2 ? -1 : 1}]
+  if {[hold_near $inst $x $y $inward]} {
+    lappend held $inst
+  }
+}
+puts "port registers held at their pins: [llength $held]"
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(FLOW_DENSITY)
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+write_stage global_place
+report_stage global_place
+
+# PORT BUFFERS AND REPAIR
+# Global placement leaves some drivers of SRAM pins over the macros' edges, where no row lies, so
+# the cells are legalized first and repair sees the wires they will really drive. Every switching
+# port then gets a buffer of its own next to its pin.
+detailed_placement
+estimate_parasitics -placement
+buffer_ports
+repair_design
+write_stage repair_design
+report_stage repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement
+estimate_parasitics -placement
+write_stage place
+report_stage place

@@ -1,0 +1,73 @@
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set platform $::env(PLATFORM_DIR)
+
+# TIMING LIBRARIES
+foreach lib $::env(FLOW_LIBS) {
+  read_liberty $lib
+}
+
+# DESIGN
+proc read_netlist {netlist} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $netlist
+  link_design $::level
+  read_sdc $::env(FLOW_SDC)
+  source $::platform/setRC.tcl
+}
+
+proc read_stage {name} {
+  read_db $::build/$name.odb
+  read_sdc $::env(FLOW_SDC)
+  source $::platform/setRC.tcl
+}
+
+proc write_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+}
+
+# REPORTS
+# One summary per stage: setup and hold at the slow corner, the utilization of the rows, and
+# the SLVT share of the logic cells (taps and macros left out).
+proc report_stage {name} {
+  set block [ord::get_db_block]
+  set total 0
+  set slvt 0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box getDX]) * [$box getDY]}]
+  }
+  set report $::build/$name.rpt
+  report_design_area > $report
+  report_wns -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  set out [open $report a]
+  puts $out [format "row_utilization %.4f" [expr {$cell_area / $row_area}]]
+  puts $out "core_cells $total"
+  puts $out "slvt_cells $slvt"
+  puts $out [format "slvt_share %.4f" [expr {$total ? double($slvt) / $total : 0.0}]]
+  close $out
+  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $::build/$name.timing.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $::build/$name.timing.rpt
+}

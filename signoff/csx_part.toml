@@ -1,0 +1,82 @@
+include = "signoff/csx_part.limits.toml"
+design = "designs/csx_part.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/csx_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csx_part_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/csx_part_bist.sdc"]
+
+# PORT BUDGETS
+# Every partition port is registered next to its pin, so the top's wire gets 560 ps in and 540 ps
+# out. scan_out leaves a lockup latch that opens on the falling edge, so it keeps only 150 ps
+# outside the shift mode.
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.02, 0.56]
+output_ns = [-0.02, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "cin_*"
+modes = ["func", "bist"]
+output_ns = [-0.02, 0.54]
+
+[[timing.port]]
+name = "cout_*"
+modes = ["func", "bist"]
+output_ns = [-0.02, 0.54]
+
+[[timing.port]]
+name = "rin_*"
+modes = ["func", "bist"]
+output_ns = [-0.02, 0.54]
+
+[[timing.port]]
+name = "rd_*"
+modes = ["func", "bist"]
+output_ns = [-0.02, 0.54]
+
+[[timing.port]]
+name = "wr_urgent"
+modes = ["func", "bist"]
+output_ns = [-0.02, 0.54]
+
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "bist"]
+output_ns = [-0.02, 0.54]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+output_ns = [-0.02, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement after synthesis"
+
+[files]
+synth = "build/csx_part/synth.v"
+def = "build/csx_part/final.def"
+gds = "build/csx_part/final.gds"
