@@ -21,7 +21,7 @@ What the block expects of its neighbours
 * Precoder. A request is held until pc_req_ready, and the precoder samples
   pc_rsp_valid and pc_rsp_data at the sixth rising edge after acceptance, with
   no way to hold a response off. It must accept pc_req_ready low for single
-  cycles, at most once in any P cycles (9 at L = 8). The precoder learns each
+  cycles, at most once in any P cycles (24 at L = 3). The precoder learns each
   station's base from the directory over APB, and reads tone g of a station at
   index base + g. A rebuilt matrix equals the peer's V up to the per-column
   phase that compression removes, so its last row is real and non-negative.

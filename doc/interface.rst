@@ -402,7 +402,7 @@ cycle, and cannot be held off.
   pc_req_valid is high.
 * pc_req_ready does not depend on pc_req_valid. In functional operation it is
   high in every cycle except single cycles taken to free the store for waiting
-  writes. Two low cycles are at least P cycles apart (P = 72 / L, 9 at L = 8),
+  writes. Two low cycles are at least P cycles apart (P = 72 / L, 24 at L = 3),
   so pc_req_ready is low for at most one cycle in any P consecutive cycles and
   never two cycles in a row.
 * Any index may be read at any time, back to back, including reads that all hit

@@ -123,8 +123,8 @@ the output queue. A reconstruction tone is dequantized at admission, and is
 admitted only when its rebuilt word has a place in the write buffer. A stalled
 output therefore never stops the schedule. Compressed words leave the partition
 in admission order, and the packer returns one credit for each word it takes.
-The output queue holds at least ceil(TONE_LAT / P) + 2 entries, which is 30 at
-L = 8, so full rate is kept with every tone in flight reserved.
+The output queue holds at least ceil(TONE_LAT / P) + 2 entries, which is 13 at
+L = 3, so full rate is kept with every tone in flight reserved.
 
 Algorithm
 =========
@@ -293,9 +293,9 @@ result is visible. The dependency bound is twelve dependent passes of 20 cycles,
 
 The context file holds one context (32 values of 18 bits and 16 angles of 16
 bits, 832 bits) for each tone in flight, less the registers that the schedule
-never reads. At L = 8 that is up to 27 contexts, the largest item of the
-partition after the rotators, and the first synthesis decides whether L = 8 fits
-the planned cell count.
+never reads. At L = 8 that would be up to 27 contexts. The first synthesis
+(below) showed that only L = 3, with 11 contexts, comes near the planned cell
+count, so the partition is built at L = 3.
 
 Store and read path
 ===================
@@ -684,16 +684,16 @@ and are buffered in the strips.
 Throughput and latency
 ----------------------
 
-A partition completes one tone in either direction every P = 72 / L cycles, 9 at
-L = 8. The four partitions together take 4 / P tones a cycle, about 627 million
-tones a second at L = 8. A 996-tone sounding then takes about 2,240 cycles
-(1.6 us), while its four frames need only 755 beats of the transmit port. The
+A partition completes one tone in either direction every P = 72 / L cycles, 24
+at L = 3. The four partitions together take 4 / P tones a cycle, about 235
+million tones a second. A 996-tone sounding then takes about 5,980 cycles
+(4.2 us), while its four frames need only 755 beats of the transmit port. The
 workload run reports slots_per_tone as L times the measured cycles per completed
 tone per partition, which must not exceed 72.
 
 The read latency is 6 cycles from acceptance and at most 7 from the first cycle
 of pc_req_valid. The read port takes one request a cycle, less at most one cycle
-in every P while writes are urgent (8 in 9 at L = 8 in the worst case).
+in every P while writes are urgent (23 in 24 at L = 3 in the worst case).
 
 Power and IR drop
 -----------------
@@ -747,23 +747,46 @@ Cells, hold buffers and threshold voltages
 First synthesis
 ---------------
 
-The cell counts and the choice of L are filled from the first synthesis.
+We synthesized the partition at each L with the committed RTL at commit
+16a3d68 (run r01 in runs/), and chose the L that comes nearest to 62,000 cells.
+Cell area includes the six SRAMs (8,426 um2).
 
-.. list-table:: First synthesis
+.. list-table:: First synthesis (SS, 709 ps)
    :header-rows: 1
 
    * - Level
+     - L
      - Cells
      - Flip-flops
      - Cell area (um2)
-     - L
    * - partition
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - top
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - does not apply
+     - 3
+     - 65,333
+     - 16,381
+     - 18,060
+   * - partition
+     - 4
+     - 75,039
+     - 19,190
+     - 19,618
+   * - partition
+     - 6
+     - 93,259
+     - 24,813
+     - 22,730
+   * - partition
+     - 8
+     - 109,985
+     - 29,641
+     - 25,589
+   * - top (partitions as black boxes)
+     - 3
+     - 30,775
+     - 8,364
+     - 10,290
+
+L = 3 is the nearest, 5% over the plan, so each partition admits one tone every
+24 cycles. The context file, not the rotators, sets the size: it grows with the
+number of tones in flight, TONE_LAT / P, which is 11 at L = 3 and 27 at L = 8.
+The top came out 23% over its 25,000 cells, mostly in the input stage and the
+packer's tone queues.

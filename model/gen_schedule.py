@@ -380,7 +380,7 @@ def write_text(table, path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--L", type=int, default=8, choices=LEGAL_L)
+    parser.add_argument("--L", type=int, default=3, choices=LEGAL_L)
     parser.add_argument("--out", help="schedule package to write")
     parser.add_argument("--table", help="readable table to write")
     parser.add_argument("--trials", type=int, default=20)
