@@ -39,6 +39,7 @@ proc pin_group {pattern edge from to} {
 # OUTLINE, MACROS AND PINS
 source flow/$level/floorplan.tcl
 source $platform/openRoad/make_tracks.tcl
+source flow/$level/settings.tcl
 source flow/$level/macros.tcl
 
 # ROWS AND TAPS

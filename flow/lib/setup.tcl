@@ -23,6 +23,7 @@ proc read_stage {name} {
   read_db $::build/$name.odb
   read_sdc $::env(FLOW_SDC)
   source $::platform/setRC.tcl
+  source flow/$::level/settings.tcl
 }
 
 proc write_stage {name} {
