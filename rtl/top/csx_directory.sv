@@ -41,6 +41,38 @@ module csx_directory (
   // partition g mod 4.
   localparam logic [27:0] ENTRY_MASK = 28'hFFC_0FFF;
 
+  // PORT REGISTERS
+  // The requesters sit hundreds of microns away, so every request is taken into a register with no logic
+  // in front of it. Slots and APB fields are held by their senders until the answer.
+  logic        parse_req_in;
+  logic [5:0]  parse_slot_in;
+  logic        pack_req_in;
+  logic [5:0]  pack_slot_in;
+  logic        apb_req_in;
+  logic        apb_write_in;
+  logic [5:0]  apb_index_in;
+  logic [27:0] apb_wdata_in;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parse_req_in <= 1'b0;
+      pack_req_in  <= 1'b0;
+      apb_req_in   <= 1'b0;
+    end else begin
+      parse_req_in <= parse_req;
+      pack_req_in  <= pack_req;
+      apb_req_in   <= dir_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    parse_slot_in <= parse_slot;
+    pack_slot_in  <= pack_slot;
+    apb_write_in  <= dir_write;
+    apb_index_in  <= dir_index;
+    apb_wdata_in  <= dir_wdata;
+  end
+
   // REQUEST CAPTURE
   logic        parse_pending;
   logic [5:0]  parse_slot_q;
@@ -50,7 +82,7 @@ module csx_directory (
   logic        apb_write_q;
   logic [5:0]  apb_index_q;
   logic [27:0] apb_wdata_q;
-  logic        dir_req_q;
+  logic        apb_req_q;
   logic        grant_parse;
   logic        grant_pack;
   logic        grant_apb;
@@ -60,18 +92,18 @@ module csx_directory (
       parse_pending <= 1'b0;
       pack_pending  <= 1'b0;
       apb_pending   <= 1'b0;
-      dir_req_q     <= 1'b0;
+      apb_req_q     <= 1'b0;
     end else begin
-      dir_req_q <= dir_req;
-      if (parse_req)
+      apb_req_q <= apb_req_in;
+      if (parse_req_in)
         parse_pending <= 1'b1;
       else if (grant_parse)
         parse_pending <= 1'b0;
-      if (pack_req)
+      if (pack_req_in)
         pack_pending <= 1'b1;
       else if (grant_pack)
         pack_pending <= 1'b0;
-      if (dir_req && !dir_req_q)
+      if (apb_req_in && !apb_req_q)
         apb_pending <= 1'b1;
       else if (grant_apb)
         apb_pending <= 1'b0;
@@ -79,14 +111,14 @@ module csx_directory (
   end
 
   always_ff @(posedge clk) begin
-    if (parse_req)
-      parse_slot_q <= parse_slot;
-    if (pack_req)
-      pack_slot_q <= pack_slot;
-    if (dir_req && !dir_req_q) begin
-      apb_write_q <= dir_write;
-      apb_index_q <= dir_index;
-      apb_wdata_q <= dir_wdata & ENTRY_MASK;
+    if (parse_req_in)
+      parse_slot_q <= parse_slot_in;
+    if (pack_req_in)
+      pack_slot_q <= pack_slot_in;
+    if (apb_req_in && !apb_req_q) begin
+      apb_write_q <= apb_write_in;
+      apb_index_q <= apb_index_in;
+      apb_wdata_q <= apb_wdata_in & ENTRY_MASK;
     end
   end
 
@@ -109,7 +141,14 @@ module csx_directory (
     end
   end
 
-  assign dir_busy = clearing;
+  // The busy output is a copy of the clearing flag in its own register, because it runs to the parser and
+  // the register file and the clear counter should not drive those wires.
+  always_ff @(posedge clk) begin
+    if (rst || dir_clear_start)
+      dir_busy <= 1'b1;
+    else if (clearing)
+      dir_busy <= clear_index != 6'd63;
+  end
 
   // ARBITER
   logic        sram_ce;
@@ -118,16 +157,23 @@ module csx_directory (
   logic [27:0] sram_wdata;
   logic [27:0] sram_rdata;
 
-  assign grant_parse = !rst && !clearing && parse_pending;
-  assign grant_pack  = !rst && !clearing && !parse_pending && pack_pending;
-  assign grant_apb   = !rst && !clearing && !parse_pending && !pack_pending && apb_pending;
+  // The SRAM is gated by a local copy of the reset, so that the reset tree does not reach the macro pins.
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  assign grant_parse = !rst_q && !clearing && parse_pending;
+  assign grant_pack  = !rst_q && !clearing && !parse_pending && pack_pending;
+  assign grant_apb   = !rst_q && !clearing && !parse_pending && !pack_pending && apb_pending;
 
   always_comb begin
     sram_ce    = 1'b0;
     sram_we    = 1'b0;
     sram_addr  = apb_index_q;
     sram_wdata = apb_wdata_q;
-    if (rst) begin
+    if (rst_q) begin
       sram_ce = 1'b0;
     end else if (clearing) begin
       sram_ce    = 1'b1;
@@ -183,11 +229,24 @@ module csx_directory (
       entry_q <= sram_rdata;
   end
 
-  assign parse_ack   = ack_q[0];
-  assign pack_ack    = ack_q[1];
-  assign dir_ack     = ack_q[2];
-  assign parse_entry = entry_q;
-  assign pack_entry  = entry_q;
-  assign dir_rdata   = entry_q;
+  // ANSWER REGISTERS
+  // One copy per requester, free to be placed toward it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parse_ack <= 1'b0;
+      pack_ack  <= 1'b0;
+      dir_ack   <= 1'b0;
+    end else begin
+      parse_ack <= ack_q[0];
+      pack_ack  <= ack_q[1];
+      dir_ack   <= ack_q[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    parse_entry <= entry_q;
+    pack_entry  <= entry_q;
+    dir_rdata   <= entry_q;
+  end
 
 endmodule

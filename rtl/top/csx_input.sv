@@ -28,17 +28,38 @@ module csx_input (
   input  logic [3:0]    part_cin_credit,
 
   // SOUNDING EVENTS TO THE PACKER
-  output logic          snd_valid,
-  input  logic          snd_ready,
+  output logic          snd_valid,    // one-cycle pulse: one event
+  input  logic          snd_ready,    // one-cycle pulse: one event entry freed in the packer
   output logic          snd_first,    // opens a sounding for snd_slot
   output logic          snd_last,     // closes the sounding after snd_count kept tones
   output logic [5:0]    snd_slot,
   output logic [12:0]   snd_count
 );
 
-  localparam int QUEUE_DEPTH = 3;
-  localparam int EVENT_DEPTH = 4;
-  localparam int CIN_CREDITS = 2;
+  localparam int QUEUE_DEPTH  = 5;
+  localparam int EVENT_DEPTH  = 4;
+  localparam int CIN_CREDITS  = 2;
+
+  // CONFIGURATION REGISTERS
+  // The grouping registers only change while no traffic runs, so they are copied here without a
+  // handshake and a new setting takes effect one cycle later.
+  logic        ng16_q;
+  logic [11:0] range_first_q [8];
+  logic [11:0] range_last_q  [8];
+  logic [7:0]  range_en_q;
+  logic [11:0] extra_q       [8];
+  logic [7:0]  extra_en_q;
+
+  always_ff @(posedge clk) begin
+    ng16_q     <= cfg_ng16;
+    range_en_q <= cfg_range_en;
+    extra_en_q <= cfg_extra_en;
+    for (int k = 0; k < 8; k++) begin
+      range_first_q[k] <= cfg_range_first[12*k +: 12];
+      range_last_q[k]  <= cfg_range_last[12*k +: 12];
+      extra_q[k]       <= cfg_extra[12*k +: 12];
+    end
+  end
 
   // PORT REGISTERS
   logic         pin_valid;
@@ -71,54 +92,72 @@ module csx_input (
   assign pin_taken = pin_valid & pin_ready;
 
   // TONE GROUPING
-  logic [7:0] range_hit;
-  logic [7:0] extra_hit;
-  logic       keep;
+  // The compares are registered per range and per extra tone, and only their OR decides in the next cycle.
+  logic         group_valid;
+  logic [383:0] group_data;
+  logic         group_first;
+  logic         group_last;
+  logic [5:0]   group_slot;
+  logic [7:0]   group_range_hit;
+  logic [7:0]   group_extra_hit;
+  logic [7:0]   range_hit;
+  logic [7:0]   extra_hit;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      logic [11:0] first;
-      logic [11:0] last;
-      first = cfg_range_first[12*k +: 12];
-      last  = cfg_range_last[12*k +: 12];
-      range_hit[k] = cfg_range_en[k]
-                   && $signed(pin_tone) >= $signed(first)
-                   && $signed(pin_tone) <= $signed(last)
-                   && pin_tone[1:0] == first[1:0]
-                   && (!cfg_ng16 || pin_tone[3:2] == first[3:2]);
-      extra_hit[k] = cfg_extra_en[k] && pin_tone == cfg_extra[12*k +: 12];
+      range_hit[k] = range_en_q[k]
+                   && $signed(pin_tone) >= $signed(range_first_q[k])
+                   && $signed(pin_tone) <= $signed(range_last_q[k])
+                   && pin_tone[1:0] == range_first_q[k][1:0]
+                   && (!ng16_q || pin_tone[3:2] == range_first_q[k][3:2]);
+      extra_hit[k] = extra_en_q[k] && pin_tone == extra_q[k];
     end
   end
 
-  assign keep = |range_hit || |extra_hit;
+  always_ff @(posedge clk) begin
+    if (rst)
+      group_valid <= 1'b0;
+    else
+      group_valid <= pin_taken;
+  end
+
+  always_ff @(posedge clk) begin
+    group_data      <= pin_data;
+    group_first     <= pin_first;
+    group_last      <= pin_last;
+    group_slot      <= pin_slot;
+    group_range_hit <= range_hit;
+    group_extra_hit <= extra_hit;
+  end
 
   // TONE QUEUE
   // Tones that are dropped and carry no sounding boundary never enter the queue.
+  logic         keep;
   logic [383:0] queue_data  [QUEUE_DEPTH];
   logic         queue_keep  [QUEUE_DEPTH];
   logic         queue_first [QUEUE_DEPTH];
   logic         queue_last  [QUEUE_DEPTH];
   logic [5:0]   queue_slot  [QUEUE_DEPTH];
-  logic [1:0]   queue_head;
-  logic [1:0]   queue_tail;
-  logic [1:0]   queue_count;
+  logic [2:0]   queue_head;
+  logic [2:0]   queue_tail;
+  logic [2:0]   queue_count;     // up to QUEUE_DEPTH
   logic         queue_push;
+  logic         queue_drop;
   logic         queue_pop;
-  logic [1:0]   queue_count_next;
 
-  assign queue_push = pin_taken && (keep || pin_first || pin_last);
+  assign keep       = |group_range_hit || |group_extra_hit;
+  assign queue_push = group_valid && (keep || group_first || group_last);
+  assign queue_drop = group_valid && !queue_push;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue_data[queue_tail]  <= pin_data;
+      queue_data[queue_tail]  <= group_data;
       queue_keep[queue_tail]  <= keep;
-      queue_first[queue_tail] <= pin_first;
-      queue_last[queue_tail]  <= pin_last;
-      queue_slot[queue_tail]  <= pin_slot;
+      queue_first[queue_tail] <= group_first;
+      queue_last[queue_tail]  <= group_last;
+      queue_slot[queue_tail]  <= group_slot;
     end
   end
-
-  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,78 +166,48 @@ module csx_input (
       queue_count <= '0;
     end else begin
       if (queue_push)
-        queue_tail <= (queue_tail == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_tail + 2'd1;
+        queue_tail <= (queue_tail == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
       if (queue_pop)
-        queue_head <= (queue_head == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_head + 2'd1;
-      queue_count <= queue_count_next;
+        queue_head <= (queue_head == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_head + 3'd1;
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
   // READY
-  // Because ch_ready is registered, a tone may still arrive in the cycle after it falls. Room is kept for
-  // the tone in the port register and for one more.
-  always_ff @(posedge clk) begin
-    if (rst)
-      ready_q <= 1'b0;
-    else
-      ready_q <= func_ready_en && (3'(queue_count_next) + 3'(ch_ready) + 3'd1 <= 3'(QUEUE_DEPTH));
-  end
+  // The occupancy counts every tone taken at the port and not yet dropped or dispatched, whichever stage
+  // holds it. Pops are subtracted a cycle late to keep the distribution logic out of the ready path,
+  // which only overstates the count. Because ch_ready is registered, room is kept for the tone that may
+  // arrive in the cycle after it falls and for one more.
+  logic [2:0] occupancy;
+  logic [2:0] occupancy_next;
+  logic       pop_q;
 
-  // SOUNDING EVENT QUEUE
-  logic        event_push;
-  logic        event_push_first;
-  logic        event_push_last;
-  logic [5:0]  event_push_slot;
-  logic [12:0] event_push_count;
-  logic        event_first [EVENT_DEPTH];
-  logic        event_last  [EVENT_DEPTH];
-  logic [5:0]  event_slot  [EVENT_DEPTH];
-  logic [12:0] event_count [EVENT_DEPTH];
-  logic [1:0]  event_head;
-  logic [1:0]  event_tail;
-  logic [2:0]  event_used;
-  logic        event_space;
-  logic        event_pop;
-
-  assign event_space = event_used != 3'(EVENT_DEPTH);
-  assign event_pop   = snd_valid && snd_ready;
-
-  always_ff @(posedge clk) begin
-    if (event_push) begin
-      event_first[event_tail] <= event_push_first;
-      event_last[event_tail]  <= event_push_last;
-      event_slot[event_tail]  <= event_push_slot;
-      event_count[event_tail] <= event_push_count;
-    end
-  end
+  assign occupancy_next = occupancy + 3'(pin_taken) - 3'(queue_drop) - 3'(pop_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      event_head <= '0;
-      event_tail <= '0;
-      event_used <= '0;
+      occupancy <= '0;
+      pop_q     <= 1'b0;
+      ready_q   <= 1'b0;
     end else begin
-      if (event_push)
-        event_tail <= event_tail + 2'd1;
-      if (event_pop)
-        event_head <= event_head + 2'd1;
-      event_used <= event_used + 3'(event_push) - 3'(event_pop);
+      occupancy <= occupancy_next;
+      pop_q     <= queue_pop;
+      ready_q   <= func_ready_en && (4'(occupancy_next) + 4'(ch_ready) + 4'd1 <= 4'(QUEUE_DEPTH));
     end
   end
 
-  assign snd_valid = event_used != 3'd0;
-  assign snd_first = event_first[event_head];
-  assign snd_last  = event_last[event_head];
-  assign snd_slot  = event_slot[event_head];
-  assign snd_count = event_count[event_head];
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_push |-> queue_count != 3'(QUEUE_DEPTH));
 
   // DISTRIBUTION
   // A first tone that arrives while a sounding is still open closes that sounding in one cycle and is
   // handled in the next. The packer then sees opening and closing events strictly in turn.
   logic         sounding_open;
   logic [12:0]  kept_count;
+  logic [12:0]  kept_count_plus;   // kept_count + 1
   logic [1:0]   credits [4];
   logic [3:0]   credit_pulse;
+  logic [2:0]   event_credits;
+  logic         event_space;
   logic         head_valid;
   logic         head_keep;
   logic         head_first;
@@ -210,12 +219,18 @@ module csx_input (
   logic         credit_ok;
   logic         event_ok;
   logic         dispatch;
+  logic         event_push;
+  logic         event_push_first;
+  logic         event_push_last;
+  logic [5:0]   event_push_slot;
+  logic [12:0]  event_push_count;
 
-  assign head_valid = queue_count != 2'd0;
+  assign head_valid = queue_count != 3'd0;
   assign head_keep  = queue_keep[queue_head];
   assign head_first = queue_first[queue_head];
   assign head_last  = queue_last[queue_head];
 
+  assign event_space = event_credits != 3'd0;
   assign close_early = head_valid && head_first && sounding_open;
   assign opening     = head_first || !sounding_open;
   assign tone_g      = opening ? 13'd0 : kept_count;
@@ -225,34 +240,71 @@ module csx_input (
   assign queue_pop   = head_valid && !close_early && credit_ok && event_ok;
   assign dispatch    = queue_pop && head_keep;
 
+  assign event_push       = close_early ? event_space : queue_pop && (opening || head_last);
+  assign event_push_first = !close_early && opening;
+  assign event_push_last  = close_early || head_last;
+  assign event_push_slot  = queue_slot[queue_head];
+
   always_comb begin
-    event_push       = 1'b0;
-    event_push_first = 1'b0;
-    event_push_last  = 1'b0;
-    event_push_slot  = queue_slot[queue_head];
-    event_push_count = tone_g + 13'(head_keep);
-    if (close_early) begin
-      event_push       = event_space;
-      event_push_last  = 1'b1;
-      event_push_count = kept_count;
-    end else if (queue_pop) begin
-      event_push       = opening || head_last;
-      event_push_first = opening;
-      event_push_last  = head_last;
-    end
+    if (close_early || !head_keep)
+      event_push_count = opening && !close_early ? 13'd0 : kept_count;
+    else
+      event_push_count = opening ? 13'd1 : kept_count_plus;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sounding_open <= 1'b0;
-      kept_count    <= '0;
+      sounding_open   <= 1'b0;
+      kept_count      <= '0;
+      kept_count_plus <= 13'd1;
     end else if (close_early) begin
       if (event_space)
         sounding_open <= 1'b0;
     end else if (queue_pop) begin
-      sounding_open <= !head_last;
-      kept_count    <= tone_g + 13'(head_keep);
+      sounding_open   <= !head_last;
+      kept_count      <= event_push_count;
+      kept_count_plus <= event_push_count + 13'd1;
     end
+  end
+
+  // SOUNDING EVENTS
+  // Events cross the die to the packer's own queue through two registers each way, so they are sent
+  // against credits rather than a ready.
+  logic        event_valid_q;
+  logic        event_first_q;
+  logic        event_last_q;
+  logic [5:0]  event_slot_q;
+  logic [12:0] event_count_q;
+  logic        event_credit_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_valid_q  <= 1'b0;
+      snd_valid      <= 1'b0;
+      event_credit_q <= 1'b0;
+      event_credits  <= 3'(EVENT_DEPTH);
+    end else begin
+      event_valid_q  <= event_push;
+      snd_valid      <= event_valid_q;
+      event_credit_q <= snd_ready;
+      if (event_push && !event_credit_q)
+        event_credits <= event_credits - 3'd1;
+      else if (!event_push && event_credit_q)
+        event_credits <= event_credits + 3'd1;
+    end
+  end
+
+  // The event fields load every cycle and only count with event_valid_q, which keeps the push decision
+  // off their enables.
+  always_ff @(posedge clk) begin
+    event_first_q <= event_push_first;
+    event_last_q  <= event_push_last;
+    event_slot_q  <= event_push_slot;
+    event_count_q <= event_push_count;
+    snd_first     <= event_first_q;
+    snd_last  <= event_last_q;
+    snd_slot  <= event_slot_q;
+    snd_count <= event_count_q;
   end
 
   // PARTITION CREDITS
@@ -280,9 +332,9 @@ module csx_input (
       part_cin_valid <= dispatch ? 4'b0001 << target : 4'b0000;
   end
 
+  // The data loads every cycle, because the partitions take it only with cin_valid.
   always_ff @(posedge clk) begin
-    if (dispatch)
-      part_cin_data <= queue_data[queue_head];
+    part_cin_data <= queue_data[queue_head];
   end
 
 endmodule

@@ -6,8 +6,8 @@ module csx_packer (
   input  logic          test_mode,
 
   // SOUNDING EVENTS
-  input  logic          snd_valid,
-  output logic          snd_ready,
+  input  logic          snd_valid,    // one-cycle pulse: one event
+  output logic          snd_ready,    // one-cycle pulse: one event entry freed
   input  logic          snd_first,
   input  logic          snd_last,
   input  logic [5:0]    snd_slot,
@@ -43,7 +43,24 @@ module csx_packer (
   output logic [255:0]  bist_rdata
 );
 
-  localparam int         OUT_DEPTH   = 4;
+  localparam int OUT_DEPTH   = 4;
+  localparam int EVENT_DEPTH = 4;
+
+  // PARTITION PORT REGISTERS
+  // Partition 0 stands at the far end of the row, so its tones are registered here before any logic.
+  logic [3:0]   cout_valid_in;
+  logic [383:0] cout_data_in;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cout_valid_in <= '0;
+    else
+      cout_valid_in <= part_cout_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    cout_data_in <= part_cout_data;
+  end
 
   // TONE QUEUES
   // Each queue holds four entries, one for each initial output credit of its partition.
@@ -55,8 +72,8 @@ module csx_packer (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (part_cout_valid[p])
-        tone_queue[p][queue_tail[p]] <= part_cout_data[96*p +: 96];
+      if (cout_valid_in[p])
+        tone_queue[p][queue_tail[p]] <= cout_data_in[96*p +: 96];
     end
   end
 
@@ -67,11 +84,11 @@ module csx_packer (
         queue_tail[p] <= '0;
         queue_used[p] <= '0;
       end else begin
-        if (part_cout_valid[p])
+        if (cout_valid_in[p])
           queue_tail[p] <= queue_tail[p] + 2'd1;
         if (queue_pop[p])
           queue_head[p] <= queue_head[p] + 2'd1;
-        queue_used[p] <= queue_used[p] + 3'(part_cout_valid[p]) - 3'(queue_pop[p]);
+        queue_used[p] <= queue_used[p] + 3'(cout_valid_in[p]) - 3'(queue_pop[p]);
       end
     end
   end
@@ -83,6 +100,82 @@ module csx_packer (
       part_cout_credit <= queue_pop;
   end
 
+  // SOUNDING EVENTS
+  // The input stage sends events against credits from the far side of the die. Each event is registered
+  // on arrival and waits in a queue of one entry per credit, and each entry freed goes back as a pulse
+  // through two registers.
+  logic        event_in_valid;
+  logic        event_in_first;
+  logic        event_in_last;
+  logic [5:0]  event_in_slot;
+  logic [12:0] event_in_count;
+  logic        event_first [EVENT_DEPTH];
+  logic        event_last  [EVENT_DEPTH];
+  logic [5:0]  event_slot  [EVENT_DEPTH];
+  logic [12:0] event_count [EVENT_DEPTH];
+  logic [1:0]  event_head;
+  logic [1:0]  event_tail;
+  logic [2:0]  event_used;
+  logic        event_valid;
+  logic        event_is_first;
+  logic        event_is_last;
+  logic [5:0]  event_head_slot;
+  logic [12:0] event_head_count;
+  logic        event_take;
+  logic        event_credit_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      event_in_valid <= 1'b0;
+    else
+      event_in_valid <= snd_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    event_in_first <= snd_first;
+    event_in_last  <= snd_last;
+    event_in_slot  <= snd_slot;
+    event_in_count <= snd_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_in_valid) begin
+      event_first[event_tail] <= event_in_first;
+      event_last[event_tail]  <= event_in_last;
+      event_slot[event_tail]  <= event_in_slot;
+      event_count[event_tail] <= event_in_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_head     <= '0;
+      event_tail     <= '0;
+      event_used     <= '0;
+      event_credit_q <= 1'b0;
+      snd_ready      <= 1'b0;
+    end else begin
+      if (event_in_valid)
+        event_tail <= event_tail + 2'd1;
+      if (event_take)
+        event_head <= event_head + 2'd1;
+      if (event_in_valid && !event_take)
+        event_used <= event_used + 3'd1;
+      else if (!event_in_valid && event_take)
+        event_used <= event_used - 3'd1;
+      event_credit_q <= event_take;
+      snd_ready      <= event_credit_q;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) event_in_valid |-> event_used != 3'(EVENT_DEPTH));
+
+  assign event_valid      = event_used != 3'd0;
+  assign event_is_first   = event_first[event_head];
+  assign event_is_last    = event_last[event_head];
+  assign event_head_slot  = event_slot[event_head];
+  assign event_head_count = event_count[event_head];
+
   // SOUNDING CONTROL
   typedef enum logic [1:0] {
     SOUNDING_IDLE,
@@ -91,6 +184,11 @@ module csx_packer (
   } sounding_state_t;
 
   sounding_state_t sounding_state;
+  logic         lookup_start;
+  logic         lookup_ack_q;
+  logic [27:0]  lookup_entry_q;
+  logic         drop_dir_event;
+  logic         frame_event;
   logic [5:0]   slot_q;
   logic [12:0]  total_q;        // kept tones of the sounding
   logic         total_known;
@@ -138,40 +236,40 @@ module csx_packer (
   end
 
   always_comb begin
-    snd_ready = 1'b0;
+    event_take = 1'b0;
     if (sounding_state == SOUNDING_IDLE)
-      snd_ready = snd_valid;
+      event_take = event_valid;
     else
-      snd_ready = snd_valid && !total_known && snd_last && !snd_first;
+      event_take = event_valid && !total_known && event_is_last && !event_is_first;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sounding_state <= SOUNDING_IDLE;
       total_known    <= 1'b0;
-      lookup_req     <= 1'b0;
-      ev_tx_drop_dir <= 1'b0;
+      lookup_start   <= 1'b0;
+      drop_dir_event <= 1'b0;
     end else begin
-      lookup_req     <= 1'b0;
-      ev_tx_drop_dir <= 1'b0;
+      lookup_start   <= 1'b0;
+      drop_dir_event <= 1'b0;
       case (sounding_state)
         SOUNDING_IDLE: begin
-          if (snd_valid && snd_first) begin
+          if (event_valid && event_is_first) begin
             sounding_state <= SOUNDING_LOOKUP;
-            total_known    <= snd_last;
-            lookup_req     <= 1'b1;
+            total_known    <= event_is_last;
+            lookup_start   <= 1'b1;
           end
         end
         SOUNDING_LOOKUP: begin
-          if (snd_ready)
+          if (event_take)
             total_known <= 1'b1;
-          if (lookup_ack) begin
+          if (lookup_ack_q) begin
             sounding_state <= SOUNDING_RUN;
-            ev_tx_drop_dir <= !lookup_entry[27];
+            drop_dir_event <= !lookup_entry_q[27];
           end
         end
         default: begin
-          if (snd_ready)
+          if (event_take)
             total_known <= 1'b1;
           if (sounding_done && !frame_end)
             sounding_state <= SOUNDING_IDLE;
@@ -181,14 +279,32 @@ module csx_packer (
   end
 
   always_ff @(posedge clk) begin
-    if (sounding_state == SOUNDING_IDLE && snd_valid && snd_first) begin
-      slot_q      <= snd_slot;
-      lookup_slot <= snd_slot;
+    if (sounding_state == SOUNDING_IDLE && event_valid && event_is_first) begin
+      slot_q      <= event_head_slot;
+      lookup_slot <= event_head_slot;
     end
-    if (snd_ready && snd_last)
-      total_q <= snd_count;
-    if (sounding_state == SOUNDING_LOOKUP && lookup_ack)
-      dropping <= !lookup_entry[27];
+    if (event_take && event_is_last)
+      total_q <= event_head_count;
+    if (sounding_state == SOUNDING_LOOKUP && lookup_ack_q)
+      dropping <= !lookup_entry_q[27];
+  end
+
+  // DIRECTORY PORT REGISTERS
+  // The directory stands in the south strip, hundreds of microns away. The request and the answer each
+  // pass a register with no logic in front of it at this end, and the directory registers them again
+  // at its own.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_req   <= 1'b0;
+      lookup_ack_q <= 1'b0;
+    end else begin
+      lookup_req   <= lookup_start;
+      lookup_ack_q <= lookup_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_entry_q <= lookup_entry;
   end
 
   // FRAME FILL
@@ -280,12 +396,12 @@ module csx_packer (
       write_valid <= beat_write;
   end
 
+  // The write fields load every cycle and only count with write_valid, which keeps the frame decision
+  // off their enables.
   always_ff @(posedge clk) begin
-    if (beat_write) begin
-      write_buffer <= fill_buffer;
-      write_addr   <= fill_beat;
-      write_data   <= beat_data;
-    end
+    write_buffer <= fill_buffer;
+    write_addr   <= fill_beat;
+    write_data   <= beat_data;
   end
 
   // SEND CONTROL
@@ -565,11 +681,15 @@ module csx_packer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_shown_q <= 1'b0;
-      ev_tx_frame  <= 1'b0;
+      last_shown_q   <= 1'b0;
+      frame_event    <= 1'b0;
+      ev_tx_frame    <= 1'b0;
+      ev_tx_drop_dir <= 1'b0;
     end else begin
-      last_shown_q <= tx_valid_q && tx_last_q;
-      ev_tx_frame  <= last_shown_q && tready_q;
+      last_shown_q   <= tx_valid_q && tx_last_q;
+      frame_event    <= last_shown_q && tready_q;
+      ev_tx_frame    <= frame_event;
+      ev_tx_drop_dir <= drop_dir_event;
     end
   end
 

@@ -68,10 +68,12 @@ module csx_parser (
   assign pin_taken = pin_valid & pin_ready;
 
   // BEAT QUEUE
-  // Each beat enters with its share of the CRC already summed, because the XOR tree does not fit behind
-  // the queue read in one cycle.
+  // Each beat enters with its share of the CRC already summed and with the frame length its count field
+  // would give as a header, because neither fits behind the queue read in one cycle.
   logic [127:0] queue_data [QUEUE_DEPTH];
   logic [31:0]  queue_crc  [QUEUE_DEPTH];
+  logic [8:0]   queue_expected  [QUEUE_DEPTH];   // frame length if the beat is a header
+  logic         queue_count_bad [QUEUE_DEPTH];
   logic         queue_last [QUEUE_DEPTH];
   logic [31:0]  crc_data_term;
   logic [1:0]   queue_head;
@@ -85,6 +87,8 @@ module csx_parser (
       queue_data[queue_tail] <= pin_data;
       queue_crc[queue_tail]  <= crc_data_term;
       queue_last[queue_tail] <= pin_last;
+      queue_expected[queue_tail]  <= 9'd2 + 9'((10'(pin_data[40:32]) * 10'd3 + 10'd3) >> 2);
+      queue_count_bad[queue_tail] <= pin_data[40:32] == 9'd0 || pin_data[40:32] > 9'd256;
     end
   end
 
@@ -106,12 +110,22 @@ module csx_parser (
 
   // READY
   // Because rx_tready is registered, a beat may still arrive in the cycle after it falls. Room is kept for
-  // the beat in the port register and for one more.
+  // the beat in the port register and for one more. The directory busy flag comes from the south strip
+  // and is registered first; it is held high from reset, so the extra cycle never opens a gap.
+  logic busy_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      busy_q <= 1'b1;
+    else
+      busy_q <= dir_busy;
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       ready_q <= 1'b0;
     else
-      ready_q <= func_ready_en && !dir_busy
+      ready_q <= func_ready_en && !busy_q
               && (3'(queue_count_next) + 3'(rx_tready) + 3'd1 <= 3'(QUEUE_DEPTH));
   end
 
@@ -169,8 +183,8 @@ module csx_parser (
       header_slot[free_buffer]    <= head_data[5:0];
       header_first_g[free_buffer] <= head_data[18:8];
       header_count[free_buffer]   <= head_count;
-      count_bad                   <= head_count == 9'd0 || head_count > 9'd256;
-      expected_beats              <= 9'd2 + 9'((10'(head_count) * 10'd3 + 10'd3) >> 2);
+      count_bad                   <= queue_count_bad[queue_head];
+      expected_beats              <= queue_expected[queue_head];
     end
   end
 
@@ -198,12 +212,12 @@ module csx_parser (
       write_valid <= beat_write;
   end
 
+  // The write fields load every cycle and only count with write_valid, which keeps the queue pop off
+  // their enables.
   always_ff @(posedge clk) begin
-    if (beat_write) begin
-      write_buffer <= write_buffer_sel;
-      write_addr   <= 8'(beat_index - 9'd1);
-      write_data   <= head_data;
-    end
+    write_buffer <= write_buffer_sel;
+    write_addr   <= 8'(beat_index - 9'd1);
+    write_data   <= head_data;
   end
 
   // CRC CHECK
@@ -238,13 +252,11 @@ module csx_parser (
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      check_last       <= head_last;
-      check_length_bad <= length_bad;
-      check_buffer     <= in_frame ? write_buffer_sel : free_buffer;
-      check_word       <= head_data[31:0];
-      crc_part         <= queue_crc[queue_head];
-    end
+    check_last       <= head_last;
+    check_length_bad <= length_bad;
+    check_buffer     <= in_frame ? write_buffer_sel : free_buffer;
+    check_word       <= head_data[31:0];
+    crc_part         <= queue_crc[queue_head];
   end
 
   always_ff @(posedge clk) begin
@@ -321,10 +333,13 @@ module csx_parser (
   } parse_state_t;
 
   parse_state_t parse_state;
+  logic         lookup_start;
+  logic         lookup_ack_q;
+  logic [27:0]  lookup_entry_q;
+  logic         frame_event;
+  logic         drop_dir_event;
   logic         parse_buffer;
-  logic         entry_valid;
   logic [10:0]  entry_base;
-  logic [11:0]  entry_limit;
   logic [11:0]  end_g;          // first_g + count of the frame being parsed
   logic [12:0]  end_address;
   logic         entry_ok;
@@ -337,35 +352,34 @@ module csx_parser (
   logic         last_tone;
 
   assign ready_pop   = parse_state == PARSE_IDLE && ready_count != 2'd0;
-  assign end_address = 13'(entry_base) + 13'(end_g);
-  assign entry_ok    = entry_valid && end_g <= entry_limit && end_address <= 13'd2048;
+  assign end_address = 13'(lookup_entry_q[26:16]) + 13'(end_g);
   assign last_tone   = emit && tones_left == 9'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       parse_state    <= PARSE_IDLE;
-      lookup_req     <= 1'b0;
-      ev_rx_frame    <= 1'b0;
-      ev_rx_drop_dir <= 1'b0;
+      lookup_start   <= 1'b0;
+      frame_event    <= 1'b0;
+      drop_dir_event <= 1'b0;
     end else begin
-      lookup_req     <= 1'b0;
-      ev_rx_frame    <= 1'b0;
-      ev_rx_drop_dir <= 1'b0;
+      lookup_start   <= 1'b0;
+      frame_event    <= 1'b0;
+      drop_dir_event <= 1'b0;
       case (parse_state)
         PARSE_IDLE: begin
           if (ready_pop) begin
-            parse_state <= PARSE_LOOKUP;
-            lookup_req  <= 1'b1;
+            parse_state  <= PARSE_LOOKUP;
+            lookup_start <= 1'b1;
           end
         end
         PARSE_LOOKUP: begin
-          if (lookup_ack)
+          if (lookup_ack_q)
             parse_state <= PARSE_CHECK;
         end
         PARSE_CHECK: begin
           parse_state    <= entry_ok ? PARSE_STREAM : PARSE_IDLE;
-          ev_rx_frame    <= entry_ok;
-          ev_rx_drop_dir <= !entry_ok;
+          frame_event    <= entry_ok;
+          drop_dir_event <= !entry_ok;
         end
         default: begin
           if (last_tone)
@@ -382,10 +396,37 @@ module csx_parser (
     end
     if (parse_state == PARSE_LOOKUP)
       end_g <= 12'(header_first_g[parse_buffer]) + 12'(header_count[parse_buffer]);
-    if (parse_state == PARSE_LOOKUP && lookup_ack) begin
-      entry_valid <= lookup_entry[27];
-      entry_base  <= lookup_entry[26:16];
-      entry_limit <= lookup_entry[11:0];
+    if (parse_state == PARSE_LOOKUP && lookup_ack_q) begin
+      entry_base <= lookup_entry_q[26:16];
+      entry_ok   <= lookup_entry_q[27] && end_g <= lookup_entry_q[11:0] && end_address <= 13'd2048;
+    end
+  end
+
+  // DIRECTORY PORT REGISTERS
+  // The directory stands in the south strip. The request and the answer each pass a register with no
+  // logic in front of it at this end, and the directory registers them again at its own.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_req   <= 1'b0;
+      lookup_ack_q <= 1'b0;
+    end else begin
+      lookup_req   <= lookup_start;
+      lookup_ack_q <= lookup_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_entry_q <= lookup_entry;
+  end
+
+  // EVENT REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_rx_frame    <= 1'b0;
+      ev_rx_drop_dir <= 1'b0;
+    end else begin
+      ev_rx_frame    <= frame_event;
+      ev_rx_drop_dir <= drop_dir_event;
     end
   end
 
