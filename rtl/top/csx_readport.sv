@@ -114,16 +114,16 @@ module csx_readport
   // edge n is answered by the response register at edge n + 5. Together with a wait
   // of at most one cycle this bounds the latency from the first request cycle to 7.
   for (genvar k = 1; k < P; k++) begin : g_ready_gap
-    assert_ready_gap: assert property (@(posedge clk) disable iff (rst) $past(drop_q, k) |-> !drop_q);
+    assert_ready_gap: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(drop_q, k) |-> !drop_q);
   end
 
   property latency_from_accept;
-    @(posedge clk) disable iff (rst || !valid_enable)
+    @(posedge clk) disable iff (rst !== 1'b0 || valid_enable !== 1'b1)
       $past(pc_req_valid && pc_req_ready, 6) |-> pc_rsp_valid;
   endproperty
 
   property refused_request_waits_one_cycle;
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst !== 1'b0)
       $past(pc_req_valid && drop_q && ready_enable) |-> ready_q;
   endproperty
 
