@@ -16,7 +16,7 @@ module csx_march #(
   output logic [COUNT-1:0]       fail
 );
 
-  localparam int GROUP  = 8;                         // read bits folded into one partial compare flop
+  localparam int GROUP  = 8;                         // read bits per fold flop pair, port bits per issue pattern flop
   localparam int GROUPS = (WIDTH + GROUP - 1) / GROUP;
 
   logic                 running;
@@ -33,13 +33,18 @@ module csx_march #(
   logic at_end;
   logic last_op;
 
-  logic                    check_q;
-  logic                    expect_q;
-  logic                    last_q;
-  logic [GROUPS-1:0]       partial_d [COUNT];
-  logic [GROUPS-1:0]       partial_q [COUNT];
-  logic                    partial_valid_q;
-  logic                    finish_q;
+  logic                 issue_ce;
+  logic                 issue_we;
+  logic [ADDR_BITS-1:0] issue_addr;
+  logic [GROUPS-1:0]    issue_value;  // one copy per group of port bits
+
+  logic [3:0]           read_pipe;    // issue, port, SRAM output, fold stage
+  logic [3:0]           expect_pipe;
+  logic [3:0]           last_pipe;
+  logic [GROUPS-1:0]    ones_d [COUNT];
+  logic [GROUPS-1:0]    zeros_d [COUNT];
+  logic [GROUPS-1:0]    ones_q [COUNT];
+  logic [GROUPS-1:0]    zeros_q [COUNT];
 
   // OPERATION DECODE
   assign op_read  = running && (element != 3'd0) && !phase;
@@ -50,11 +55,6 @@ module csx_march #(
 
   // Read elements 2 and 4 expect ones, and write elements 1 and 3 write ones.
   assign op_value = phase ? ((element == 3'd1) || (element == 3'd3)) : ((element == 3'd2) || (element == 3'd4));
-
-  assign mem_ce    = op_read || op_write;
-  assign mem_we    = op_write;
-  assign mem_addr  = count ^ {ADDR_BITS{down}};
-  assign mem_wdata = {WIDTH{op_value}};
 
   // SEQUENCER
   always_ff @(posedge clk) begin
@@ -83,34 +83,65 @@ module csx_march #(
     end
   end
 
+  // ISSUE REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      issue_ce <= 1'b0;
+      issue_we <= 1'b0;
+    end else begin
+      issue_ce <= op_read || op_write;
+      issue_we <= op_write;
+    end
+    issue_addr  <= count ^ {ADDR_BITS{down}};
+    issue_value <= {GROUPS{op_value}};
+  end
+
+  // SRAM PORT REGISTERS
+  // Every port bit is a flop of its own, data bits included, because the port runs to COUNT
+  // wrappers far apart and a shared pattern flop would need a buffer tree longer than the cycle.
+  // The issue stage in front keeps the decode away from the wide pattern fan-out.
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      mem_ce <= 1'b0;
+      mem_we <= 1'b0;
+    end else begin
+      mem_ce <= issue_ce;
+      mem_we <= issue_we;
+    end
+    mem_addr <= issue_addr;
+    for (int b = 0; b < WIDTH; b++) begin
+      mem_wdata[b] <= issue_value[b / GROUP];
+    end
+  end
+
   // COMPARE PIPELINE
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      check_q         <= 1'b0;
-      last_q          <= 1'b0;
-      partial_valid_q <= 1'b0;
-      finish_q        <= 1'b0;
+      read_pipe <= '0;
+      last_pipe <= '0;
     end else begin
-      check_q         <= op_read;
-      last_q          <= last_op;
-      partial_valid_q <= check_q;
-      finish_q        <= last_q;
+      read_pipe <= {read_pipe[2:0], op_read};
+      last_pipe <= {last_pipe[2:0], last_op};
     end
-    expect_q <= op_value;
+    expect_pipe <= {expect_pipe[2:0], op_value};
   end
 
-  // The SRAM output is folded into a few flops per macro first, so that its clock-to-output delay meets only XORs and one small OR.
+  // The SRAM output is folded into an all-ones and an all-zeros flop per group of bits, so that
+  // it meets two gate levels and no expected value before the first flop.
   always_comb begin
     for (int k = 0; k < COUNT; k++) begin
-      partial_d[k] = '0;
+      ones_d[k]  = '1;
+      zeros_d[k] = '1;
       for (int b = 0; b < WIDTH; b++) begin
-        partial_d[k][b / GROUP] = partial_d[k][b / GROUP] | (mem_rdata[k * WIDTH + b] ^ expect_q);
+        ones_d[k][b / GROUP]  = ones_d[k][b / GROUP] & mem_rdata[k * WIDTH + b];
+        zeros_d[k][b / GROUP] = zeros_d[k][b / GROUP] & !mem_rdata[k * WIDTH + b];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    partial_q <= partial_d;
+    ones_q  <= ones_d;
+    zeros_q <= zeros_d;
   end
 
   // RESULT
@@ -119,11 +150,11 @@ module csx_march #(
       done <= 1'b0;
       fail <= '0;
     end else begin
-      if (finish_q) begin
+      if (last_pipe[3]) begin
         done <= 1'b1;
       end
       for (int k = 0; k < COUNT; k++) begin
-        if (partial_valid_q && (|partial_q[k])) begin
+        if (read_pipe[3] && !(expect_pipe[3] ? (&ones_q[k]) : (&zeros_q[k]))) begin
           fail[k] <= 1'b1;
         end
       end
