@@ -3,6 +3,7 @@ flow_default_goal := $(.DEFAULT_GOAL)
 include tools/tools.mk
 
 # PLATFORM
+OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -26,6 +27,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* FAx1*
 
 # LEVELS
 LEVELS = csx_part csx_top
+REGIONS ?= 0
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 FILES_csx_part ?= $(eval FILES_csx_part := $(call design_files,csx_part))$(FILES_csx_part)
 FILES_csx_top ?= $(eval FILES_csx_top := $(call design_files,csx_top))$(FILES_csx_top)
@@ -69,10 +71,10 @@ synth-$(1): build/$(1)/synth.v
 # LAYOUT STAGES
 flow_env_$(1) = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
 	FLOW_SDC=constraints/$(1)_func.sdc FLOW_DENSITY=$$(DENSITY_$(1)) \
-	FLOW_LEFS="$$(CELL_LEFS) $$(MACRO_LEFS_$(1))" FLOW_DONT_USE="$$(DONT_USE)"
+	FLOW_LEFS="$$(CELL_LEFS) $$(MACRO_LEFS_$(1))" FLOW_DONT_USE="$$(DONT_USE)" FLOW_REGIONS=$$(REGIONS)
 
 build/$(1)/floorplan.sum: build/$(1)/synth.v $$(filter build/%,$$(MACRO_LEFS_$(1)) $$(VIEW_LIBS_$(1))) FORCE
-	$$(call content_sum,$$@,build/$(1)/synth.v $$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl) constraints/$(1)_func.sdc $$(filter build/%,$$(MACRO_LEFS_$(1)) $$(VIEW_LIBS_$(1))),$$(FLOW_VT))
+	$$(call content_sum,$$@,build/$(1)/synth.v $$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl) constraints/$(1)_func.sdc $$(filter build/%,$$(MACRO_LEFS_$(1)) $$(VIEW_LIBS_$(1))),$$(FLOW_VT) $$(REGIONS))
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.sum
 	$$(flow_env_$(1)) FLOW_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1)) $$(VIEW_LIBS_$(1))" \
@@ -87,7 +89,22 @@ build/$(1)/place.odb: build/$(1)/place.sum
 	$$(flow_env_$(1)) FLOW_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1)) $$(VIEW_LIBS_$(1))" \
 	$$(PNR) flow/lib/place.tcl > build/$(1)/place.log 2>&1
 
-place-$(1): build/$(1)/place.odb
+# Memory BIST mode is timed on the same placement in a session of its own.
+build/$(1)/place_bist.rpt: build/$(1)/place.odb constraints/$(1)_bist.sdc
+	$$(flow_env_$(1)) FLOW_SDC=constraints/$(1)_bist.sdc FLOW_STAGE=place FLOW_MODE=bist \
+	FLOW_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1)) $$(VIEW_LIBS_$(1))" \
+	$$(PNR) flow/lib/mode_report.tcl > build/$(1)/place_bist.log 2>&1
+
+place-$(1): build/$(1)/place.odb build/$(1)/place_bist.rpt
+
+# PICTURE
+runs/$(1)_place.png: build/$(1)/place.odb flow/lib/picture.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(PLATFORM_DIR) FLOW_LEFS="$$(CELL_LEFS) $$(MACRO_LEFS_$(1))" \
+	FLOW_DEF=build/$(1)/place.def FLOW_PICTURE=$$@ $$(OPENROAD) -no_splash -exit flow/lib/picture.tcl \
+	> build/$(1)/picture.log 2>&1
+
+picture-$(1): runs/$(1)_place.png
 
 build/$(1)/cts.sum: build/$(1)/place.odb FORCE
 	$$(call content_sum,$$@,build/$(1)/place.sum flow/lib/setup.tcl flow/lib/cts.tcl,$$(DONT_USE))
@@ -98,7 +115,7 @@ build/$(1)/cts.odb: build/$(1)/cts.sum
 
 cts-$(1): build/$(1)/cts.odb
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) picture-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -118,7 +135,8 @@ views-csx_part: build/csx_part/csx_part_SS.lib
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+pictures: $(addprefix picture-,$(LEVELS))
 
-.PHONY: FORCE synth floorplan place views-csx_part
+.PHONY: FORCE synth floorplan place pictures views-csx_part
 
 .DEFAULT_GOAL := $(flow_default_goal)

@@ -17,15 +17,20 @@ set margin 0.54
 set core_width [expr {$site * ceil(($sram_row_width + 5.0) / $site)}]
 set band [expr {40 * $row}]
 
-# The height follows from the synthesized cell area, grown by 24% for scan, clock tree and
-# repair, at 64% of the rows left above and below the SRAM row.
+# The height follows from the synthesized cell area with every flop counted as its scan twin,
+# grown by 24% for the clock tree, hold buffers and repair, at 64% of the rows left above and
+# below the SRAM row.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    continue
   }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set row_area [expr {$cell_area * 1.24 / 0.64}]
 set upper [expr {max(0.0, $row_area / $core_width - $band)}]

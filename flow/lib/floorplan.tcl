@@ -53,6 +53,13 @@ tapcell -distance 25 \
   -row_min_width 2.0
 
 source flow/$level/pins.tcl
+source flow/lib/scan.tcl
+
+# Unit regions, where a level has them and FLOW_REGIONS asks for them, come after the scan swap,
+# which makes the flops anew. They are off by default: at the top they cost timing so far.
+if {$::env(FLOW_REGIONS) && [file exists flow/$level/regions.tcl]} {
+  source flow/$level/regions.tcl
+}
 
 # POWER GRID
 source flow/lib/pdn.tcl

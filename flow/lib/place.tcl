@@ -97,6 +97,9 @@ foreach bterm [$block getBTerms] {
   set inward [expr {$y > ([$core_box yMin] + [$core_box yMax]) / 2 ? -1 : 1}]
   if {[hold_near $inst $x $y $inward]} {
     lappend held $inst
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
   }
 }
 puts "port registers held at their pins: [llength $held]"
@@ -116,9 +119,39 @@ report_stage global_place
 detailed_placement
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports leaves out the inputs under case analysis (test_mode, bist_mode, scan_en), which
+# still switch between modes, so each gets its buffer here, at its pin.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"
+      || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core_box xMin]), [$core_box xMax] - 1) / double($dbu)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core_box yMin]), [$core_box yMax] - 1) / double($dbu)}]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+    -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]
+  puts "port buffer added at [$bterm getName]"
+}
 repair_design
 write_stage repair_design
 report_stage repair_design
+
+# TIMING REPAIR
+# Setup is repaired with 10 ps in hand for the clock tree. The utilization cap keeps room in the
+# rows for the tree and hold buffers.
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -max_utilization 75
+repair_design
 
 # DETAILED PLACEMENT
 detailed_placement

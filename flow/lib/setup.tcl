@@ -38,6 +38,7 @@ proc report_stage {name} {
   set block [ord::get_db_block]
   set total 0
   set slvt 0
+  set scan 0
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -51,6 +52,9 @@ proc report_stage {name} {
     incr total
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
+    }
+    if {[string match SDFH* [$master getName]]} {
+      incr scan
     }
   }
   set row_area 0.0
@@ -68,6 +72,7 @@ proc report_stage {name} {
   puts $out "core_cells $total"
   puts $out "slvt_cells $slvt"
   puts $out [format "slvt_share %.4f" [expr {$total ? double($slvt) / $total : 0.0}]]
+  puts $out "scan_flops $scan"
   close $out
   report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $::build/$name.timing.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $::build/$name.timing.rpt
