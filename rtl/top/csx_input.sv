@@ -103,11 +103,22 @@ module csx_input (
   logic [7:0]   range_hit;
   logic [7:0]   extra_hit;
 
+  // Signed compare split in two halves that are compared side by side, because a single
+  // carry chain over twelve bits does not fit behind the port register.
+  function automatic logic at_least(input logic [11:0] a, input logic [11:0] b);
+    logic [11:0] a_offset;
+    logic [11:0] b_offset;
+    a_offset = {~a[11], a[10:0]};
+    b_offset = {~b[11], b[10:0]};
+    return a_offset[11:6] > b_offset[11:6]
+        || (a_offset[11:6] == b_offset[11:6] && a_offset[5:0] >= b_offset[5:0]);
+  endfunction
+
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       range_hit[k] = range_en_q[k]
-                   && $signed(pin_tone) >= $signed(range_first_q[k])
-                   && $signed(pin_tone) <= $signed(range_last_q[k])
+                   && at_least(pin_tone, range_first_q[k])
+                   && at_least(range_last_q[k], pin_tone)
                    && pin_tone[1:0] == range_first_q[k][1:0]
                    && (!ng16_q || pin_tone[3:2] == range_first_q[k][3:2]);
       extra_hit[k] = extra_en_q[k] && pin_tone == extra_q[k];
@@ -149,8 +160,11 @@ module csx_input (
   assign queue_push = group_valid && (keep || group_first || group_last);
   assign queue_drop = group_valid && !queue_push;
 
+  // Every grouped tone is written at the tail, kept or not, so the hit compares do not reach the
+  // enables of the wide queue words. The slot at the tail is always free, because ready leaves room
+  // for every tone between the port and the queue.
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (group_valid) begin
       queue_data[queue_tail]  <= group_data;
       queue_keep[queue_tail]  <= keep;
       queue_first[queue_tail] <= group_first;
@@ -196,7 +210,7 @@ module csx_input (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_push |-> queue_count != 3'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) group_valid |-> queue_count != 3'(QUEUE_DEPTH));
 
   // DISTRIBUTION
   // A first tone that arrives while a sounding is still open closes that sounding in one cycle and is

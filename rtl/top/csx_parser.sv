@@ -343,6 +343,9 @@ module csx_parser (
   logic [11:0]  end_g;          // first_g + count of the frame being parsed
   logic [12:0]  end_address;
   logic         entry_ok;
+  logic         entry_valid;
+  logic         entry_in_limit;
+  logic         entry_in_store;
   logic [10:0]  tone_address;
   logic [8:0]   tones_left;
   logic [7:0]   fetch_index;
@@ -354,6 +357,7 @@ module csx_parser (
   assign ready_pop   = parse_state == PARSE_IDLE && ready_count != 2'd0;
   assign end_address = 13'(lookup_entry_q[26:16]) + 13'(end_g);
   assign last_tone   = emit && tones_left == 9'd1;
+  assign entry_ok    = entry_valid && entry_in_limit && entry_in_store;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -397,8 +401,10 @@ module csx_parser (
     if (parse_state == PARSE_LOOKUP)
       end_g <= 12'(header_first_g[parse_buffer]) + 12'(header_count[parse_buffer]);
     if (parse_state == PARSE_LOOKUP && lookup_ack_q) begin
-      entry_base <= lookup_entry_q[26:16];
-      entry_ok   <= lookup_entry_q[27] && end_g <= lookup_entry_q[11:0] && end_address <= 13'd2048;
+      entry_base     <= lookup_entry_q[26:16];
+      entry_valid    <= lookup_entry_q[27];
+      entry_in_limit <= end_g <= lookup_entry_q[11:0];
+      entry_in_store <= end_address <= 13'd2048;
     end
   end
 

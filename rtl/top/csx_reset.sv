@@ -1,6 +1,7 @@
 // Reset synchronizers, core reset stretch and the directory clear trigger.
 module csx_reset #(
-  parameter int COPIES = 1             // functional reset registers, one per unit
+  parameter int COPIES = 1,            // functional reset registers, one per unit
+  parameter int READY_COPIES = 1       // ready enable registers, one per unit with a ready
 ) (
   input  logic              clk_core,
   input  logic              clk_apb,           // APB clock after the scan mux
@@ -10,7 +11,7 @@ module csx_reset #(
   input  logic              bist_mode,         // core-side synchronizer output
   output logic              core_reset,        // core reset without the BIST hold
   output logic [COPIES-1:0] func_reset,        // core reset or BIST hold
-  output logic              ready_enable,      // functional readies may be high
+  output logic [READY_COPIES-1:0] ready_enable, // functional readies may be high
   output logic              valid_enable,      // functional valids may be high
   output logic              core_blocked,      // core cannot serve an APB access
   output logic              dir_clear_start,
@@ -56,7 +57,9 @@ module csx_reset #(
 
   // RESET OUTPUTS
   // The functional reset is built as one register per unit, so that each copy
-  // can be placed beside its unit and drives a small tree.
+  // can be placed beside its unit and drives a small tree. The copies load from
+  // func_reset_q, a cycle late, so their inputs are bare wires across the die.
+  // Every unit still leaves reset in the same cycle.
   logic              core_reset_q;
   logic              func_reset_q;
   logic [COPIES-1:0] func_reset_copy_q;
@@ -65,8 +68,8 @@ module csx_reset #(
   always_ff @(posedge clk_core) begin
     core_reset_q <= core_reset_next;
     func_reset_q <= func_reset_next;
-    func_reset_copy_q <= {COPIES{func_reset_next}};
-    core_blocked_q <= func_reset_next || test_mode;
+    func_reset_copy_q <= {COPIES{func_reset_q}};
+    core_blocked_q <= func_reset_next || func_reset_q || test_mode;
   end
 
   assign core_reset = core_reset_q;
@@ -74,22 +77,33 @@ module csx_reset #(
   assign core_blocked = core_blocked_q;
 
   // READY AND VALID ENABLES
-  // The ready enable is taken from the second synchronizer stage. Units load it
-  // into their ready registers, so every functional ready is low one cycle before
-  // the logic behind it enters reset.
-  assign ready_enable = core_release_early && !func_reset_q && !test_mode && !bist_mode;
+  // The ready enable is taken from the second synchronizer stage and registered
+  // once per unit, matching the lag of the reset copies. Units load it into their
+  // ready registers, so every functional ready is low one cycle before the logic
+  // behind it enters reset.
+  logic [READY_COPIES-1:0] ready_enable_q;
+
+  always_ff @(posedge clk_core) begin
+    ready_enable_q <= {READY_COPIES{core_release_early && !func_reset_q && !test_mode && !bist_mode}};
+  end
+
+  assign ready_enable = ready_enable_q;
   assign valid_enable = !test_mode && !bist_mode;
 
   // DIRECTORY CLEAR
+  // The start pulse follows the fall of the reset copies, not of func_reset_q, so the
+  // directory sees it in its first cycle out of reset.
   logic test_mode_q;
+  logic func_reset_late_q;
   logic dir_clear_start_q;
 
   always_ff @(posedge clk_core) begin
     test_mode_q <= test_mode;
+    func_reset_late_q <= func_reset_q;
   end
 
   always_ff @(posedge clk_core) begin
-    dir_clear_start_q <= (func_reset_q && !func_reset_next) || (test_mode_q && !test_mode && !func_reset_next);
+    dir_clear_start_q <= (func_reset_late_q && !func_reset_q) || (test_mode_q && !test_mode && !func_reset_q);
   end
 
   assign dir_clear_start = dir_clear_start_q;

@@ -95,14 +95,15 @@ module csx_top (
   logic       rst_regs;
   logic       rst_readport;
   logic [3:0] part_rst_n;
-  logic       ready_enable;
+  logic [3:0] ready_enable;
   logic       valid_enable;
   logic       core_blocked;
   logic       dir_clear_start;
   logic       apb_reset;
 
   csx_reset #(
-    .COPIES (10)
+    .COPIES       (10),
+    .READY_COPIES (4)
   ) u_reset (
     .clk_core        (clk_core),
     .clk_apb         (clk_apb_mux),
@@ -300,7 +301,7 @@ module csx_top (
   csx_input u_input (
     .clk             (clk_core),
     .rst             (rst_input),
-    .func_ready_en   (ready_enable),
+    .func_ready_en   (ready_enable[0]),
     .test_mode       (test_mode_sync),
     .ch_valid        (ch_valid),
     .ch_ready        (ch_ready),
@@ -335,7 +336,7 @@ module csx_top (
   csx_packer u_packer (
     .clk              (clk_core),
     .rst              (rst_packer),
-    .func_ready_en    (ready_enable),
+    .func_ready_en    (ready_enable[1]),
     .test_mode        (test_mode_sync),
     .snd_valid        (snd_valid),
     .snd_ready        (snd_ready),
@@ -365,6 +366,9 @@ module csx_top (
   );
 
   // FRAME PARSER
+  logic [3:0]  parse_rin_valid;
+  logic [95:0] parse_rin_data;
+  logic [8:0]  parse_rin_addr;
   logic        parse_req;
   logic [5:0]  parse_slot;
   logic        parse_ack;
@@ -373,7 +377,7 @@ module csx_top (
   csx_parser u_parser (
     .clk             (clk_core),
     .rst             (rst_parser),
-    .func_ready_en   (ready_enable),
+    .func_ready_en   (ready_enable[2]),
     .test_mode       (test_mode_sync),
     .dir_busy        (dir_busy),
     .rx_tvalid       (rx_tvalid),
@@ -384,9 +388,9 @@ module csx_top (
     .lookup_slot     (parse_slot),
     .lookup_ack      (parse_ack),
     .lookup_entry    (parse_entry),
-    .part_rin_valid  (part_rin_valid),
-    .part_rin_data   (part_rin_data),
-    .part_rin_addr   (part_rin_addr),
+    .part_rin_valid  (parse_rin_valid),
+    .part_rin_data   (parse_rin_data),
+    .part_rin_addr   (parse_rin_addr),
     .part_rin_credit (part_rin_credit),
     .ev_rx_frame     (ev_rx_frame),
     .ev_rx_drop_crc  (ev_rx_drop_crc),
@@ -399,6 +403,18 @@ module csx_top (
     .bist_wdata      (rx_bist_wdata),
     .bist_rdata      (rx_bist_rdata)
   );
+
+  // RECONSTRUCTION BUS STAGE
+  // The parser stands in the west cap and its bus reaches the eastmost partition, so one
+  // register stage is placed midway. The credits count the extra cycle like any other.
+  always_ff @(posedge clk_core) begin
+    if (rst_parser)
+      part_rin_valid <= '0;
+    else
+      part_rin_valid <= parse_rin_valid;
+    part_rin_data <= parse_rin_data;
+    part_rin_addr <= parse_rin_addr;
+  end
 
   // STATION DIRECTORY
   csx_directory u_directory (
@@ -557,7 +573,7 @@ module csx_top (
   csx_readport u_readport (
     .clk            (clk_core),
     .rst            (rst_readport),
-    .ready_enable   (ready_enable),
+    .ready_enable   (ready_enable[3]),
     .valid_enable   (valid_enable),
     .pc_req_valid   (pc_req_valid),
     .pc_req_ready   (pc_req_ready),

@@ -45,6 +45,28 @@ module csx_top_bist (
 
   assign bist_start = start_q;
 
+  // ENGINE RESET AND START COPIES
+  // The engines sit beside their SRAMs in the east and west caps, far from the reset
+  // and start registers, so each takes its own reset copy one cycle late and its start
+  // through two registers. The copies load from registers only, because bist_mode is a
+  // constant in the functional constraints and a net behind it would be left unbuffered.
+  // The collector guard covers the lag.
+  logic       tx_reset_q;
+  logic       rx_reset_q;
+  logic       dir_reset_q;
+  logic [1:0] tx_start_q;
+  logic [1:0] rx_start_q;
+  logic [1:0] dir_start_q;
+
+  always_ff @(posedge clk) begin
+    tx_reset_q <= rst;
+    rx_reset_q <= rst;
+    dir_reset_q <= rst;
+    tx_start_q <= {tx_start_q[0], start_q};
+    rx_start_q <= {rx_start_q[0], start_q};
+    dir_start_q <= {dir_start_q[0], start_q};
+  end
+
   // TOP ENGINES
   logic       tx_done;
   logic [1:0] tx_fail;
@@ -59,8 +81,8 @@ module csx_top_bist (
     .COUNT     (2)
   ) u_march_tx (
     .clk       (clk),
-    .rst       (rst),
-    .start     (start_q),
+    .rst       (tx_reset_q),
+    .start     (tx_start_q[1]),
     .mem_ce    (tx_bist_ce),
     .mem_we    (tx_bist_we),
     .mem_addr  (tx_bist_addr),
@@ -76,8 +98,8 @@ module csx_top_bist (
     .COUNT     (2)
   ) u_march_rx (
     .clk       (clk),
-    .rst       (rst),
-    .start     (start_q),
+    .rst       (rx_reset_q),
+    .start     (rx_start_q[1]),
     .mem_ce    (rx_bist_ce),
     .mem_we    (rx_bist_we),
     .mem_addr  (rx_bist_addr),
@@ -93,8 +115,8 @@ module csx_top_bist (
     .COUNT     (1)
   ) u_march_dir (
     .clk       (clk),
-    .rst       (rst),
-    .start     (start_q),
+    .rst       (dir_reset_q),
+    .start     (dir_start_q[1]),
     .mem_ce    (dir_bist_ce),
     .mem_we    (dir_bist_we),
     .mem_addr  (dir_bist_addr),
