@@ -725,7 +725,7 @@ module csx_tb;
     end
 
     if (pc_req_valid && !pc_req_ready) begin
-      // hold the request
+      // held until accepted
     end else if (pc_mode == PC_IDLE || (pc_mode == PC_LIST_ONCE && pc_list_position >= pc_list.size()) ||
                  (pc_mode != PC_RANDOM && pc_list.size() == 0) || random_range(1, 100) > pc_percent) begin
       pc_req_valid <= 1'b0;
@@ -825,7 +825,7 @@ module csx_tb;
   endtask
 
   // TAP MASTER
-  // Callers queue TMS and TDI per TCK cycle; one process shifts them and records TDO.
+  // Callers queue TMS and TDI per TCK cycle, and one process shifts them and records TDO.
   bit tap_request = 1'b0;
   bit tap_tms [$];
   bit tap_tdi [$];
@@ -883,7 +883,15 @@ module csx_tb;
     tap_queue(1'b0, 1'b0);
     tap_run();
     for (int b = 0; b < 4; b++) captured[b] = tap_tdo.size() > 4 + b ? tap_tdo[4 + b] : 1'bx;
+    tap_tdo_low(0, 3);
+    tap_tdo_low(8, 9);
   endtask
+
+  // jtag_tdo is 0 outside Shift-IR and Shift-DR. The TDO seen at a step shows the state before it.
+  function automatic void tap_tdo_low(int first, int last);
+    for (int k = first; k <= last && k < tap_tdo.size(); k++)
+      if (tap_tdo[k] !== 1'b0) fail($sformatf("jtag_tdo is %b outside a shift state (TAP step %0d)", tap_tdo[k], k));
+  endfunction
 
   task automatic tap_dr(input int length, input logic [63:0] data, output logic [63:0] captured);
     captured = '0;
@@ -895,6 +903,8 @@ module csx_tb;
     tap_queue(1'b0, 1'b0);
     tap_run();
     for (int b = 0; b < length; b++) captured[b] = tap_tdo.size() > 3 + b ? tap_tdo[3 + b] : 1'bx;
+    tap_tdo_low(0, 2);
+    tap_tdo_low(length + 3, length + 4);
   endtask
 
   task automatic tap_instruction(logic [3:0] code);
@@ -1043,7 +1053,6 @@ module csx_tb;
     end
   endtask
 
-  // Reads back every word with a write outstanding and requires the newest one.
   // Reads back every word with a write outstanding, pass after pass, until each read has
   // returned the newest word. A write still missing after the time limit is an error.
   task automatic store_drain(int settle_cycles);
@@ -1236,27 +1245,34 @@ module csx_tb;
     pass_check();
   endtask
 
-  // Core reset of a given length; readies must be low from the fourth edge on and stay
-  // low for at least the stretch of 64 cycles after the release.
-  // The readies must be low at the fourth edge after rst_core_n falls, and every valid
-  // output from the fifth.
-  task automatic core_reset_assert();
-    @(posedge clk_core);
-    #0.1 rst_core_n = 1'b0;
-    repeat (4) @(posedge clk_core);
+  // rst_core_n passes a two-stage synchronizer and the ready and reset registers, so the
+  // readies must be low at the fifth edge after it falls and every valid output at the sixth.
+  task automatic core_reset_checks();
+    repeat (5) @(posedge clk_core);
     if (ch_ready !== 1'b0 || rx_tready !== 1'b0 || pc_req_ready !== 1'b0)
-      fail($sformatf("readies at the fourth edge of rst_core_n: ch %b rx %b pc %b", ch_ready, rx_tready, pc_req_ready));
+      fail($sformatf("readies at the fifth edge of rst_core_n: ch %b rx %b pc %b", ch_ready, rx_tready, pc_req_ready));
     @(posedge clk_core);
     quiet = 1'b1;
   endtask
 
+  task automatic core_reset_assert();
+    @(posedge clk_core);
+    #0.1 rst_core_n = 1'b0;
+    core_reset_checks();
+  endtask
+
+  // A pulse of the given length in clk_core cycles; the readies stay low for the stretch after it.
   task automatic core_reset_pulse(int length);
-    longint released;
-    core_reset_assert();
-    if (length > 5) repeat (length - 5) @(posedge clk_core);
-    #0.1 rst_core_n = 1'b1;
-    released = cycle;
-    repeat (64) @(posedge clk_core);
+    @(posedge clk_core);
+    #0.1 rst_core_n = 1'b0;
+    fork
+      core_reset_checks();
+      begin
+        repeat (length) @(posedge clk_core);
+        #0.1 rst_core_n = 1'b1;
+      end
+    join
+    repeat (60) @(posedge clk_core);
     quiet = 1'b0;
   endtask
 
@@ -1344,7 +1360,7 @@ module csx_tb;
     store_drain(400);
     check_counters("workload");
 
-    // frame 0 carries the model vectors, so the window counts from frame 1 on
+    // frame 0 carries the model vectors, so the window counts from frame 1
     if (rx_frame_start_cycle.size() >= 1 + window_start + window_frames) begin
       window_cycles = rx_frame_start_cycle[1 + window_start + window_frames] - rx_frame_start_cycle[1 + window_start];
       window_kept = rx_frame_start_kept[1 + window_start + window_frames] - rx_frame_start_kept[1 + window_start];
@@ -1472,6 +1488,38 @@ module csx_tb;
     check_counters("frames");
   endtask
 
+  // REGISTER MAP
+  task automatic apb_expect_error(bit write, logic [11:0] address, string what);
+    logic [31:0] data;
+    bit error;
+    apb_access(write, address, 32'hFFFF_FFFF, data, error);
+    if (!error || (!write && data !== 32'h0))
+      fail($sformatf("%s at %h: PSLVERR %0d, data %h", what, address, error, data));
+    else pass_check();
+  endtask
+
+  task automatic register_checks();
+    apb_expect(REG_STATUS, 32'h0, "STATUS in functional operation");
+    apb_write(REG_CTRL, 32'hFFFF_FFFF);
+    apb_expect(REG_CTRL, 32'h1, "CTRL fields");
+    apb_write(REG_CTRL, {31'd0, ng16});
+    apb_write(REG_RANGE + 12'h14, 32'hFFFF_FFFF);
+    apb_expect(REG_RANGE + 12'h14, 32'h8FFF_0FFF, "RANGE_5 fields");
+    apb_write(REG_RANGE + 12'h14, 32'h0);
+    apb_write(REG_EXTRA + 12'h14, 32'hFFFF_FFFF);
+    apb_expect(REG_EXTRA + 12'h14, 32'h8000_0FFF, "EXTRA_5 fields");
+    apb_write(REG_EXTRA + 12'h14, 32'h0);
+    apb_expect_error(1'b0, 12'h00C, "unmapped read");
+    apb_expect_error(1'b0, 12'h080, "unmapped read");
+    apb_expect_error(1'b1, 12'h500, "unmapped write");
+    apb_expect_error(1'b0, 12'h006, "misaligned read");
+    apb_expect_error(1'b1, 12'h041, "misaligned write");
+    apb_expect_error(1'b1, REG_ID, "write to ID");
+    apb_expect_error(1'b1, REG_STATUS, "write to STATUS");
+    apb_expect(REG_ID, ID_VALUE, "ID after a write");
+    apb_expect(REG_RANGE, {range_enable[0], 3'd0, 12'(range_last[0]), 4'd0, 12'(range_first[0])}, "RANGE_0 after a misaligned write");
+  endtask
+
   // DIRECTORY LIMITS
   task automatic test_directory();
     int neighbour [$];
@@ -1489,6 +1537,7 @@ module csx_tb;
     apb_expect(REG_DIR + 12'(4 * 30), 32'h08FC_07FF, "directory entry fields");
     apb_write(REG_DIR + 12'(4 * 30), 32'h0);
     apb_expect(REG_DIR + 12'(4 * 13), {4'd0, 1'b1, 11'd1792, 4'd0, 12'd300}, "directory entry");
+    register_checks();
 
     send_frame(10, 0, 256, RX_GOOD);
     send_frame(11, 0, 256, RX_GOOD);
@@ -1972,7 +2021,7 @@ module csx_tb;
   endtask
 
   // RESETS
-  int traffic_stop = 0;
+  bit traffic_stop = 1'b0;
 
   task automatic background_traffic();
     fork
@@ -1993,7 +2042,7 @@ module csx_tb;
   endtask
 
   task automatic stop_traffic();
-    traffic_stop = 1;
+    traffic_stop = 1'b1;
     core_cycles(2);
   endtask
 
@@ -2115,7 +2164,7 @@ module csx_tb;
     settle_after_abort();
     forget_configuration();
     clear_expected_counts();
-    traffic_stop = 0;
+    traffic_stop = 1'b0;
     send_simple_sounding(1, 0, 6, 4);
     send_frame(9, 0, 8, RX_GOOD);
     read_known_list(64);
@@ -2196,7 +2245,7 @@ module csx_tb;
     pc_list_position = 0;
     pc_mode = PC_LIST_RANDOM;
     pc_ready_watch = 1'b1;
-    traffic_stop = 0;
+    traffic_stop = 1'b0;
     background_traffic();
     core_cycles(2000);
     stop_traffic();
@@ -2241,8 +2290,13 @@ module csx_tb;
     set_core_period(core_period_plusarg);
     core_cycles(4);
     quiet = 1'b0;
-    tap_testctrl(2'b00, previous);
+    tap_testctrl(2'b01, previous);
     if (previous !== 2'b01) fail($sformatf("capture: TESTCTRL captured %b in scan mode", previous));
+
+    // scan mode left through Test-Logic-Reset
+    tap_reset();
+    tap_testctrl(2'b00, previous);
+    if (previous !== 2'b00) fail($sformatf("capture: TESTCTRL %b after Test-Logic-Reset", previous));
     wait_core_up("after scan mode");
     for (int s = 0; s < 64; s++) apb_expect(REG_DIR + 12'(4 * s), 32'h0, "directory after scan mode");
     apb_expect(REG_RANGE + 12'hC, {1'b1, 3'd0, 12'(40), 4'd0, 12'(-40)}, "RANGE_3 after scan mode");
