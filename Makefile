@@ -21,20 +21,20 @@ signoff-design-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out $(OUT)/$*_design
 
 signoff-mutants-%:
-	signoff run signoff/$*.toml --only mutants --out $(OUT)/$*_mutants
+	signoff run signoff/$*.toml --only mutants -j 4 --out $(OUT)/$*_mutants
 
-signoff-early-%: build/%/place.def
+signoff-early-%: place-%
 	signoff run signoff/$*.toml --early build/$*/place.def --out $(OUT)/$*_early
 
 # FLOORPLAN AND SCAN TARGETS
-check-floorplan-csx_part: build/csx_part/place.def
+check-floorplan-csx_part: place-csx_part
 	python3 checks/floorplan.py csx_part build/csx_part/place.def --settings flow/csx_part/settings.tcl
 
-check-floorplan-csx_top: build/csx_top/place.def build/csx_part/csx_part.lef
+check-floorplan-csx_top: place-csx_top
 	python3 checks/floorplan.py csx_top build/csx_top/place.def --lef build/csx_part/csx_part.lef --settings flow/csx_top/settings.tcl
 
 # The check must fail on a placement whose SRAM pairs lost their mirroring.
-check-floorplan-fault: build/csx_part/place.def
+check-floorplan-fault: place-csx_part
 	mkdir -p $(OUT)
 	sed 's/\(u_bank0_sram1.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) FN/\1 N/' build/csx_part/place.def > $(OUT)/fault.def
 	if python3 checks/floorplan.py csx_part $(OUT)/fault.def --settings flow/csx_part/settings.tcl > $(OUT)/fault.log; then \
@@ -46,7 +46,9 @@ check-floorplan: check-floorplan-csx_part check-floorplan-csx_top check-floorpla
 # CI
 check: model-test signoff-design-csx_part signoff-design-csx_top
 
-ci: check place views-csx_part check-floorplan signoff-early-csx_part signoff-early-csx_top
+mutants: signoff-mutants-csx_part signoff-mutants-csx_top
 
-.PHONY: schedule cases model-test check check-floorplan ci \
+ci: check mutants place views-csx_part check-floorplan signoff-early-csx_part signoff-early-csx_top
+
+.PHONY: schedule cases model-test check check-floorplan ci mutants \
   check-floorplan-csx_part check-floorplan-csx_top check-floorplan-fault

@@ -17,8 +17,8 @@ set_timing_derate -late -cell_delay -cell_check 1.10 [get_lib_cells */fakeram_25
 set_case_analysis 1 [get_ports test_mode]
 # bist_mode is 0 outside memory BIST
 set_case_analysis 0 [get_ports bist_mode]
-# scan_en is 1 in shift, so every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free: the shift paths (scan_en = 1) and the capture paths (scan_en = 0)
+# are both timed at the scan clock, with hold on each.
 
 # PORT ENVIRONMENT
 set_load 4 [all_outputs]

@@ -21,8 +21,8 @@ set_timing_derate -late -cell_delay -cell_check 1.10 [get_lib_cells {*/fakeram_2
 set_case_analysis 0 [get_pins {u_sync_test_mode.stage2_q*/QN}]
 # bist_mode is 0 outside memory BIST
 set_case_analysis 1 [get_pins {u_sync_bist_mode.stage2_q*/QN}]
-# scan_en is 1 in shift
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free: the shift paths (scan_en = 1) and the capture paths (scan_en = 0)
+# are both timed at the scan clock, with hold on each.
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -141,7 +141,7 @@ project's own scripts are named as they appear in the flow.
      - The functional reset is forced only in bist mode. Capture (test_mode =
        1, scan_en = 0) is timed in the shift-mode constraints at 100 MHz with
        scan_en left free.
-     - scan shift simulation, timing in shift, modes
+     - scan shift simulation, timing in shift, capture
    * - DR-17
      - The compression needs a matrix with orthonormal columns, but the plan
        fed it the channel matrix H, whose angles are meaningless.
@@ -180,4 +180,4 @@ project's own scripts are named as they appear in the flow.
      - The 64-cycle directory clear starts whenever the functional reset ends
        and whenever test_mode falls. The parser and the directory window are
        not ready during it.
-     - modes, directory
+     - capture, resets, directory
