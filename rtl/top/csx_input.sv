@@ -142,31 +142,32 @@ module csx_input (
   end
 
   // TONE QUEUE
-  // Tones that are dropped and carry no sounding boundary never enter the queue.
+  // Every grouped tone enters the queue, and a dropped tone without a sounding boundary is only skipped
+  // at the head. The push and the occupancy then come from registers and not from the hit compares.
   logic         keep;
   logic [383:0] queue_data  [QUEUE_DEPTH];
   logic         queue_keep  [QUEUE_DEPTH];
+  logic         queue_skip  [QUEUE_DEPTH];
   logic         queue_first [QUEUE_DEPTH];
   logic         queue_last  [QUEUE_DEPTH];
   logic [5:0]   queue_slot  [QUEUE_DEPTH];
   logic [2:0]   queue_head;
+  logic [QUEUE_DEPTH-1:0] queue_head_select;   // one-hot copy of queue_head for the data read
   logic [2:0]   queue_tail;
   logic [2:0]   queue_count;     // up to QUEUE_DEPTH
   logic         queue_push;
-  logic         queue_drop;
   logic         queue_pop;
 
   assign keep       = |group_range_hit || |group_extra_hit;
-  assign queue_push = group_valid && (keep || group_first || group_last);
-  assign queue_drop = group_valid && !queue_push;
+  assign queue_push = group_valid;
 
-  // Every grouped tone is written at the tail, kept or not, so the hit compares do not reach the
-  // enables of the wide queue words. The slot at the tail is always free, because ready leaves room
-  // for every tone between the port and the queue.
+  // The slot at the tail is always free, because ready leaves room for every tone between the port and
+  // the queue.
   always_ff @(posedge clk) begin
     if (group_valid) begin
       queue_data[queue_tail]  <= group_data;
       queue_keep[queue_tail]  <= keep;
+      queue_skip[queue_tail]  <= !keep && !group_first && !group_last;
       queue_first[queue_tail] <= group_first;
       queue_last[queue_tail]  <= group_last;
       queue_slot[queue_tail]  <= group_slot;
@@ -176,27 +177,30 @@ module csx_input (
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_head  <= '0;
+      queue_head_select <= QUEUE_DEPTH'(1);
       queue_tail  <= '0;
       queue_count <= '0;
     end else begin
       if (queue_push)
         queue_tail <= (queue_tail == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
-      if (queue_pop)
+      if (queue_pop) begin
         queue_head <= (queue_head == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_head + 3'd1;
+        queue_head_select <= {queue_head_select[QUEUE_DEPTH-2:0], queue_head_select[QUEUE_DEPTH-1]};
+      end
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
   // READY
-  // The occupancy counts every tone taken at the port and not yet dropped or dispatched, whichever stage
-  // holds it. Pops are subtracted a cycle late to keep the distribution logic out of the ready path,
-  // which only overstates the count. Because ch_ready is registered, room is kept for the tone that may
-  // arrive in the cycle after it falls and for one more.
+  // The occupancy counts every tone taken at the port and not yet popped, whichever stage holds it. Pops
+  // are subtracted a cycle late to keep the distribution logic out of the ready path, which only
+  // overstates the count. Because ch_ready is registered, room is kept for the tone that may arrive in
+  // the cycle after it falls and for one more.
   logic [2:0] occupancy;
   logic [2:0] occupancy_next;
   logic       pop_q;
 
-  assign occupancy_next = occupancy + 3'(pin_taken) - 3'(queue_drop) - 3'(pop_q);
+  assign occupancy_next = occupancy + 3'(pin_taken) - 3'(pop_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -224,6 +228,7 @@ module csx_input (
   logic         event_space;
   logic         head_valid;
   logic         head_keep;
+  logic         head_skip;
   logic         head_first;
   logic         head_last;
   logic         close_early;
@@ -241,6 +246,7 @@ module csx_input (
 
   assign head_valid = queue_count != 3'd0;
   assign head_keep  = queue_keep[queue_head];
+  assign head_skip  = queue_skip[queue_head];
   assign head_first = queue_first[queue_head];
   assign head_last  = queue_last[queue_head];
 
@@ -250,11 +256,11 @@ module csx_input (
   assign tone_g      = opening ? 13'd0 : kept_count;
   assign target      = tone_g[1:0];
   assign credit_ok   = !head_keep || credits[target] != 2'd0;
-  assign event_ok    = !(opening || head_last) || event_space;
+  assign event_ok    = head_skip || !(opening || head_last) || event_space;
   assign queue_pop   = head_valid && !close_early && credit_ok && event_ok;
   assign dispatch    = queue_pop && head_keep;
 
-  assign event_push       = close_early ? event_space : queue_pop && (opening || head_last);
+  assign event_push       = close_early ? event_space : queue_pop && !head_skip && (opening || head_last);
   assign event_push_first = !close_early && opening;
   assign event_push_last  = close_early || head_last;
   assign event_push_slot  = queue_slot[queue_head];
@@ -274,7 +280,7 @@ module csx_input (
     end else if (close_early) begin
       if (event_space)
         sounding_open <= 1'b0;
-    end else if (queue_pop) begin
+    end else if (queue_pop && !head_skip) begin
       sounding_open   <= !head_last;
       kept_count      <= event_push_count;
       kept_count_plus <= event_push_count + 13'd1;
@@ -346,9 +352,13 @@ module csx_input (
       part_cin_valid <= dispatch ? 4'b0001 << target : 4'b0000;
   end
 
-  // The data loads every cycle, because the partitions take it only with cin_valid.
+  // The data loads every cycle, because the partitions take it only with cin_valid. It is read with the
+  // one-hot head, which keeps the wide multiplexer off the binary head of the pop logic.
   always_ff @(posedge clk) begin
-    part_cin_data <= queue_data[queue_head];
+    part_cin_data <= '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++)
+      if (queue_head_select[e])
+        part_cin_data <= queue_data[e];
   end
 
 endmodule

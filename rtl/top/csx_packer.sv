@@ -190,6 +190,8 @@ module csx_packer (
   logic         drop_dir_event;
   logic         frame_event;
   logic [5:0]   slot_q;
+  logic [5:0]   slot_head_q;    // slot of the event at the head a cycle ago
+  logic         slot_load;
   logic [12:0]  total_q;        // kept tones of the sounding
   logic         total_known;
   logic         dropping;
@@ -247,17 +249,14 @@ module csx_packer (
     if (rst) begin
       sounding_state <= SOUNDING_IDLE;
       total_known    <= 1'b0;
-      lookup_start   <= 1'b0;
       drop_dir_event <= 1'b0;
     end else begin
-      lookup_start   <= 1'b0;
       drop_dir_event <= 1'b0;
       case (sounding_state)
         SOUNDING_IDLE: begin
           if (event_valid && event_is_first) begin
             sounding_state <= SOUNDING_LOOKUP;
             total_known    <= event_is_last;
-            lookup_start   <= 1'b1;
           end
         end
         SOUNDING_LOOKUP: begin
@@ -278,11 +277,24 @@ module csx_packer (
     end
   end
 
+  // The slot register stands by the frame buffers, far from the event queue. It loads a cycle after
+  // the opening event is taken, from a plain copy of the head slot, so the queue read does not reach
+  // its enable. lookup_slot is a plain copy of slot_q, and the request waits a cycle for it.
   always_ff @(posedge clk) begin
-    if (sounding_state == SOUNDING_IDLE && event_valid && event_is_first) begin
-      slot_q      <= event_head_slot;
-      lookup_slot <= event_head_slot;
+    if (rst) begin
+      slot_load    <= 1'b0;
+      lookup_start <= 1'b0;
+    end else begin
+      slot_load    <= sounding_state == SOUNDING_IDLE && event_valid && event_is_first;
+      lookup_start <= slot_load;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_head_q <= event_head_slot;
+    lookup_slot <= slot_q;
+    if (slot_load)
+      slot_q <= slot_head_q;
     if (event_take && event_is_last)
       total_q <= event_head_count;
     if (sounding_state == SOUNDING_LOOKUP && lookup_ack_q)
@@ -604,7 +616,6 @@ module csx_packer (
   // The queue learns of a transfer one cycle late, from the registered tx_tready, and corrects its read
   // pointer with it. The pin itself only decides whether the output register holds or loads. tx_tvalid falls with the ready enable (reset, scan or BIST), one cycle before the
   // reset, and a beat shown then is given up.
-  logic         out_load;
   logic [127:0] out_data [OUT_DEPTH];
   logic         out_last [OUT_DEPTH];
   logic [2:0]   out_write;
@@ -622,7 +633,6 @@ module csx_packer (
   assign out_read      = out_read_q + 3'(out_load_free || (out_load_cond && tready_q));
   assign out_nonempty  = out_write != out_read;
   assign out_used      = out_write - out_read;
-  assign out_load      = func_ready_en && out_nonempty && (!tx_valid_q || tx_tready);
 
   always_ff @(posedge clk) begin
     if (out_push) begin
@@ -665,11 +675,29 @@ module csx_packer (
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     claimed - 3'(out_load_cond && tready_q) == out_used + 3'(issue_q) + 3'(beat_valid));
 
+  // The late tx_tready pin picks between two loads worked out beforehand, so that it only drives the
+  // last multiplexer in front of the output register.
+  logic         out_ready_load;
+  logic         out_idle_load;
+  logic [127:0] out_next_data;
+  logic         out_next_last;
+  logic [127:0] ready_data;
+  logic [127:0] idle_data;
+  logic         ready_last;
+  logic         idle_last;
+
+  assign out_ready_load = func_ready_en && out_nonempty;
+  assign out_idle_load  = out_ready_load && !tx_valid_q;
+  assign out_next_data  = out_data[out_read[1:0]];
+  assign out_next_last  = out_last[out_read[1:0]];
+  assign ready_data     = out_ready_load ? out_next_data : tx_data_q;
+  assign ready_last     = out_ready_load ? out_next_last : tx_last_q;
+  assign idle_data      = out_idle_load ? out_next_data : tx_data_q;
+  assign idle_last      = out_idle_load ? out_next_last : tx_last_q;
+
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      tx_data_q <= out_data[out_read[1:0]];
-      tx_last_q <= out_last[out_read[1:0]];
-    end
+    tx_data_q <= tx_tready ? ready_data : idle_data;
+    tx_last_q <= tx_tready ? ready_last : idle_last;
   end
 
   assign tx_tvalid = tx_valid_q;

@@ -339,9 +339,17 @@ module csx_parser (
   logic         frame_event;
   logic         drop_dir_event;
   logic         parse_buffer;
-  logic [10:0]  entry_base;
   logic [11:0]  end_g;          // first_g + count of the frame being parsed
-  logic [12:0]  end_address;
+  logic [11:0]  end_g_near;
+  logic [10:0]  first_g_near;
+  logic [10:0]  base_near;
+  logic [10:0]  tone_start;     // base + first_g of the frame being checked
+  logic [10:0]  tone_start_near;
+  logic [1:0]   stream_start;   // first and second stream cycles
+  logic         store_fits;
+  logic         store_fits_near;
+  logic [11:0]  store_room;     // tones left in the store above end_g
+  logic [11:0]  store_room_near;
   logic         entry_ok;
   logic         entry_valid;
   logic         entry_in_limit;
@@ -355,7 +363,6 @@ module csx_parser (
   logic         last_tone;
 
   assign ready_pop   = parse_state == PARSE_IDLE && ready_count != 2'd0;
-  assign end_address = 13'(lookup_entry_q[26:16]) + 13'(end_g);
   assign last_tone   = emit && tones_left == 9'd1;
   assign entry_ok    = entry_valid && entry_in_limit && entry_in_store;
 
@@ -398,15 +405,36 @@ module csx_parser (
       parse_buffer <= ready_buffer[0];
       lookup_slot  <= header_slot[ready_buffer[0]];
     end
-    if (parse_state == PARSE_LOOKUP)
-      end_g <= 12'(header_first_g[parse_buffer]) + 12'(header_count[parse_buffer]);
-    if (parse_state == PARSE_LOOKUP && lookup_ack_q) begin
-      entry_base     <= lookup_entry_q[26:16];
-      entry_valid    <= lookup_entry_q[27];
-      entry_in_limit <= end_g <= lookup_entry_q[11:0];
-      entry_in_store <= end_address <= 13'd2048;
-    end
   end
+
+  // ENTRY CHECK
+  // The frame end is worked out beside the header registers and carried to the directory answer by
+  // plain registers. The near copies settle four cycles after ready_pop, and lookup_ack_q comes eight
+  // cycles after it at the earliest. The check registers load every cycle and are read only in
+  // PARSE_CHECK, the cycle after lookup_ack_q.
+  always_ff @(posedge clk) begin
+    end_g           <= 12'(header_first_g[parse_buffer]) + 12'(header_count[parse_buffer]);
+    store_fits      <= end_g <= 12'd2048;
+    store_room      <= 12'd2048 - end_g;
+    end_g_near      <= end_g;
+    first_g_near    <= header_first_g[parse_buffer];
+    store_fits_near <= store_fits;
+    store_room_near <= store_room;
+  end
+
+  always_ff @(posedge clk) begin
+    entry_valid    <= lookup_entry_q[27];
+    entry_in_limit <= end_g_near <= lookup_entry_q[11:0];
+    entry_in_store <= store_fits_near && 12'(lookup_entry_q[26:16]) <= store_room_near;
+    base_near       <= lookup_entry_q[26:16];
+    tone_start      <= base_near + first_g_near;
+    tone_start_near <= tone_start;
+  end
+
+  near_copies_settled : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (parse_state == PARSE_LOOKUP && lookup_ack_q) |->
+      end_g_near == 12'(header_first_g[parse_buffer]) + 12'(header_count[parse_buffer])
+      && store_fits_near == (end_g_near <= 12'd2048) && store_room_near == 12'd2048 - end_g_near);
 
   // DIRECTORY PORT REGISTERS
   // The directory stands in the south strip. The request and the answer each pass a register with no
@@ -514,13 +542,29 @@ module csx_parser (
     endcase
   end
 
+  // The start address crosses from the directory answer in three registers and is loaded in the second
+  // stream cycle. The first tone needs a fetched beat and comes one cycle later at the earliest.
+  always_ff @(posedge clk) begin
+    if (rst)
+      stream_start <= '0;
+    else
+      stream_start <= {stream_start[0], parse_state == PARSE_CHECK && entry_ok};
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_start[1])
+      tone_address <= tone_start_near;
+    else if (emit)
+      tone_address <= tone_address + 11'd1;
+  end
+
+  start_before_tone : assert property (@(posedge clk) disable iff (rst !== 1'b0) |stream_start |-> !emit);
+
   always_ff @(posedge clk) begin
     if (parse_state == PARSE_CHECK) begin
-      tone_address <= entry_base + header_first_g[parse_buffer];
       tones_left   <= header_count[parse_buffer];
       phase        <= '0;
     end else if (emit) begin
-      tone_address <= tone_address + 11'd1;
       tones_left   <= tones_left - 9'd1;
       phase        <= phase + 2'd1;
       case (phase)
@@ -557,11 +601,10 @@ module csx_parser (
       part_rin_valid <= emit ? 4'b0001 << target : 4'b0000;
   end
 
+  // The data and address load every cycle, because the partitions take them only with rin_valid.
   always_ff @(posedge clk) begin
-    if (emit) begin
-      part_rin_data <= tone;
-      part_rin_addr <= tone_address[10:2];
-    end
+    part_rin_data <= tone;
+    part_rin_addr <= tone_address[10:2];
   end
 
   // RECEIVE BUFFER

@@ -1,7 +1,9 @@
 // Reset synchronizers, core reset stretch and the directory clear trigger.
 module csx_reset #(
   parameter int COPIES = 1,            // functional reset registers, one per unit
-  parameter int READY_COPIES = 1       // ready enable registers, one per unit with a ready
+  parameter int READY_COPIES = 1,      // ready enable registers, one per unit with a ready
+  parameter int REGIONS = 1,           // first level of the functional reset tree
+  parameter logic [4*COPIES-1:0] COPY_REGION = '0   // region of copy c at [4c +: 4]
 ) (
   input  logic              clk_core,
   input  logic              clk_apb,           // APB clock after the scan mux
@@ -58,17 +60,21 @@ module csx_reset #(
   // RESET OUTPUTS
   // The functional reset is built as one register per unit, so that each copy
   // can be placed beside its unit and drives a small tree. The copies load from
-  // func_reset_q, a cycle late, so their inputs are bare wires across the die.
-  // Every unit still leaves reset in the same cycle.
-  logic              core_reset_q;
-  logic              func_reset_q;
-  logic [COPIES-1:0] func_reset_copy_q;
-  logic              core_blocked_q;
+  // one register per floorplan region, which stands in parallel with func_reset_q,
+  // so no net crosses the whole die and the copies keep the lag of one cycle
+  // behind func_reset_q. Every unit still leaves reset in the same cycle.
+  logic               core_reset_q;
+  logic               func_reset_q;
+  logic [REGIONS-1:0] func_reset_region_q;
+  logic [COPIES-1:0]  func_reset_copy_q;
+  logic               core_blocked_q;
 
   always_ff @(posedge clk_core) begin
     core_reset_q <= core_reset_next;
     func_reset_q <= func_reset_next;
-    func_reset_copy_q <= {COPIES{func_reset_q}};
+    func_reset_region_q <= {REGIONS{func_reset_next}};
+    for (int c = 0; c < COPIES; c++)
+      func_reset_copy_q[c] <= func_reset_region_q[COPY_REGION[4*c +: 4]];
     core_blocked_q <= func_reset_next || func_reset_q || test_mode;
   end
 

@@ -101,9 +101,13 @@ module csx_top (
   logic       dir_clear_start;
   logic       apb_reset;
 
+  // Reset regions: north-west (input, parser), north-east (packer), south-west (directory, registers,
+  // partitions 0 and 1), south-east (read port, partitions 2 and 3).
   csx_reset #(
     .COPIES       (10),
-    .READY_COPIES (4)
+    .READY_COPIES (4),
+    .REGIONS      (4),
+    .COPY_REGION  (40'h33_2232_2010)
   ) u_reset (
     .clk_core        (clk_core),
     .clk_apb         (clk_apb_mux),
