@@ -62,10 +62,13 @@ module csx_input (
   end
 
   // PORT REGISTERS
+  // The tone is registered twice, one copy for the ranges and one for the extra tones, to halve the
+  // load on the long wire from the pin.
   logic         pin_valid;
   logic         pin_ready;
   logic [383:0] pin_data;
   logic [11:0]  pin_tone;
+  logic [11:0]  pin_tone_extra;   // copy of pin_tone
   logic         pin_first;
   logic         pin_last;
   logic [5:0]   pin_slot;
@@ -73,12 +76,13 @@ module csx_input (
   logic         pin_taken;
 
   always_ff @(posedge clk) begin
-    pin_valid <= ch_valid;
-    pin_data  <= ch_data;
-    pin_tone  <= ch_tone;
-    pin_first <= ch_first;
-    pin_last  <= ch_last;
-    pin_slot  <= ch_slot;
+    pin_valid      <= ch_valid;
+    pin_data       <= ch_data;
+    pin_tone       <= ch_tone;
+    pin_tone_extra <= ch_tone;
+    pin_first      <= ch_first;
+    pin_last       <= ch_last;
+    pin_slot       <= ch_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -92,36 +96,32 @@ module csx_input (
   assign pin_taken = pin_valid & pin_ready;
 
   // TONE GROUPING
-  // The compares are registered per range and per extra tone, and only their OR decides in the next cycle.
+  // Each range registers its two bound compares and its phase test apart, and only their AND and the
+  // OR over ranges and extra tones are left for the cycle after, because the pin register stands far
+  // from the compares and its wire takes over a third of the period.
   logic         group_valid;
   logic [383:0] group_data;
   logic         group_first;
   logic         group_last;
   logic [5:0]   group_slot;
-  logic [7:0]   group_range_hit;
+  logic [7:0]   group_phase_hit;    // enabled and (t - first) mod Ng == 0
+  logic [7:0]   group_above_first;
+  logic [7:0]   group_below_last;
   logic [7:0]   group_extra_hit;
-  logic [7:0]   range_hit;
+  logic [7:0]   phase_hit;
+  logic [7:0]   above_first;
+  logic [7:0]   below_last;
   logic [7:0]   extra_hit;
-
-  // Signed compare split in two halves that are compared side by side, because a single
-  // carry chain over twelve bits does not fit behind the port register.
-  function automatic logic at_least(input logic [11:0] a, input logic [11:0] b);
-    logic [11:0] a_offset;
-    logic [11:0] b_offset;
-    a_offset = {~a[11], a[10:0]};
-    b_offset = {~b[11], b[10:0]};
-    return a_offset[11:6] > b_offset[11:6]
-        || (a_offset[11:6] == b_offset[11:6] && a_offset[5:0] >= b_offset[5:0]);
-  endfunction
+  logic [7:0]   range_hit;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      range_hit[k] = range_en_q[k]
-                   && at_least(pin_tone, range_first_q[k])
-                   && at_least(range_last_q[k], pin_tone)
-                   && pin_tone[1:0] == range_first_q[k][1:0]
-                   && (!ng16_q || pin_tone[3:2] == range_first_q[k][3:2]);
-      extra_hit[k] = extra_en_q[k] && pin_tone == extra_q[k];
+      above_first[k] = $signed(pin_tone) >= $signed(range_first_q[k]);
+      below_last[k]  = $signed(pin_tone) <= $signed(range_last_q[k]);
+      phase_hit[k]   = range_en_q[k]
+                     && pin_tone[1:0] == range_first_q[k][1:0]
+                     && (!ng16_q || pin_tone[3:2] == range_first_q[k][3:2]);
+      extra_hit[k]   = extra_en_q[k] && pin_tone_extra == extra_q[k];
     end
   end
 
@@ -133,13 +133,17 @@ module csx_input (
   end
 
   always_ff @(posedge clk) begin
-    group_data      <= pin_data;
-    group_first     <= pin_first;
-    group_last      <= pin_last;
-    group_slot      <= pin_slot;
-    group_range_hit <= range_hit;
-    group_extra_hit <= extra_hit;
+    group_data        <= pin_data;
+    group_first       <= pin_first;
+    group_last        <= pin_last;
+    group_slot        <= pin_slot;
+    group_phase_hit   <= phase_hit;
+    group_above_first <= above_first;
+    group_below_last  <= below_last;
+    group_extra_hit   <= extra_hit;
   end
+
+  assign range_hit = group_phase_hit & group_above_first & group_below_last;
 
   // TONE QUEUE
   // Every grouped tone enters the queue, and a dropped tone without a sounding boundary is only skipped
@@ -158,7 +162,7 @@ module csx_input (
   logic         queue_push;
   logic         queue_pop;
 
-  assign keep       = |group_range_hit || |group_extra_hit;
+  assign keep       = |range_hit || |group_extra_hit;
   assign queue_push = group_valid;
 
   // The slot at the tail is always free, because ready leaves room for every tone between the port and

@@ -191,6 +191,7 @@ module csx_packer (
   logic         frame_event;
   logic [5:0]   slot_q;
   logic [5:0]   slot_head_q;    // slot of the event at the head a cycle ago
+  logic [5:0]   slot_lookup_q;  // copy of slot_q for the directory
   logic         slot_load;
   logic [12:0]  total_q;        // kept tones of the sounding
   logic         total_known;
@@ -279,7 +280,9 @@ module csx_packer (
 
   // The slot register stands by the frame buffers, far from the event queue. It loads a cycle after
   // the opening event is taken, from a plain copy of the head slot, so the queue read does not reach
-  // its enable. lookup_slot is a plain copy of slot_q, and the request waits a cycle for it.
+  // its enable. The directory gets its own copy, loaded alongside slot_q, because the wire from the
+  // frame buffers to the directory does not fit in one cycle. lookup_slot is a plain copy of that
+  // register, and the request waits a cycle for it.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_load    <= 1'b0;
@@ -292,9 +295,11 @@ module csx_packer (
 
   always_ff @(posedge clk) begin
     slot_head_q <= event_head_slot;
-    lookup_slot <= slot_q;
-    if (slot_load)
-      slot_q <= slot_head_q;
+    lookup_slot <= slot_lookup_q;
+    if (slot_load) begin
+      slot_q        <= slot_head_q;
+      slot_lookup_q <= slot_head_q;
+    end
     if (event_take && event_is_last)
       total_q <= event_head_count;
     if (sounding_state == SOUNDING_LOOKUP && lookup_ack_q)
