@@ -15,6 +15,15 @@ Run names in the last column are the runs of the top-level testbench. The
 schedule check is the one in the schedule generator. The sign-off checks and the
 project's own scripts are named as they appear in the flow.
 
+At commit 1218cee the testbench runs, the schedule check, the placed timing of
+both levels in func and bist, the SLVT counts at placement and the early
+sign-off checks of the constraints have been run and pass. The rest of the
+last column names runs of later stages that have not been made yet: the clock
+tree and hold-buffer scripts, sign-off timing at FF and in shift, ir, the skew
+script, the scan shift simulation, the global-route congestion of the south
+strip and the utilization of the routed partition. Until then those rows are
+fixed in the plan and RTL but not shown by a run.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 35 9 29 20
