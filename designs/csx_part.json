@@ -65,7 +65,8 @@
       "+test=hammer",
       "+test=tones",
       "+test=resets",
-      "+test=capture"
+      "+test=capture",
+      "+test=bistabort"
     ]
   },
   "spec": "doc/plan.rst",

@@ -86,7 +86,8 @@
       "+test=hammer",
       "+test=tones",
       "+test=resets",
-      "+test=capture"
+      "+test=capture",
+      "+test=bistabort"
     ]
   },
   "spec": "doc/plan.rst",

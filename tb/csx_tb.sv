@@ -335,6 +335,28 @@ module csx_tb;
     end
   end
 
+  // MODE ENTRY
+  // The read port closes at once when a test mode reaches the core: after three low
+  // cycles of pc_req_ready in a row, neither a ready nor a response may follow.
+  bit entry_watch = 1'b0;
+  int entry_low_cycles = 0;
+
+  always @(posedge clk_core) begin
+    if (entry_watch) begin
+      if (pc_req_ready === 1'b0) begin
+        entry_low_cycles++;
+      end else begin
+        if (entry_low_cycles >= 3) fail("pc_req_ready rose again after a test mode was entered");
+        entry_low_cycles = 0;
+      end
+      if (entry_low_cycles >= 3 && pc_rsp_valid !== 1'b0)
+        fail($sformatf("pc_rsp_valid is %b %0d cycles after pc_req_ready fell for a test mode", pc_rsp_valid,
+                       entry_low_cycles));
+    end else begin
+      entry_low_cycles = 0;
+    end
+  end
+
   // CHANNEL INPUT DRIVER
   typedef struct packed {
     logic [383:0] data;
@@ -651,6 +673,29 @@ module csx_tb;
     return outcome;
   endfunction
 
+  // SOLID WORDS
+  // March C- writes solid backgrounds, so after a run cut short every store word holds
+  // all zeros or all ones.
+  bit solid_watch = 1'b0;
+  int solid_zeros [4];
+  int solid_ones [4];
+  int solid_ones_index [2];           // partition 0 word of all ones, per bank
+
+  function automatic void solid_check(int index, matrix_t data);
+    int part;
+    part = index % 4;
+    if (data === '0) begin
+      solid_zeros[part]++;
+      pass_check();
+    end else if (data === '1) begin
+      solid_ones[part]++;
+      if (part == 0) solid_ones_index[^(index / 4)] = index;
+      pass_check();
+    end else begin
+      fail($sformatf("read of index %0d after BIST: %h is not a March C- background", index, data));
+    end
+  endfunction
+
   // PRECODER READ DRIVER AND CHECKER
   typedef struct packed {
     logic [10:0] index;
@@ -721,6 +766,7 @@ module csx_tb;
                            request.index, latency));
         end
         if (!lenient) store_check(int'(request.index), pc_rsp_data);
+        if (solid_watch) solid_check(int'(request.index), pc_rsp_data);
       end
     end
 
@@ -790,6 +836,14 @@ module csx_tb;
         apb_request = 1'b0;
       end
     end
+  end
+
+  // The slave raises PREADY only to end a transfer, so it must be low whenever PSEL is.
+  // The check samples between the edges and rests while rst_apb_n is low, because the
+  // slave's reset lags the pin.
+  always @(negedge clk_apb) begin
+    if (judging && rst_apb_n && !apb_psel && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready is %b with apb_psel low", apb_pready));
   end
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
@@ -1577,6 +1631,11 @@ module csx_tb;
     if (exp_rx_drop_dir != 8) fail($sformatf("directory: bench expects %0d directory drops, not 8", exp_rx_drop_dir));
     check_counters("directory");
 
+    // any write clears a counter, whatever its data
+    for (int k = 0; k < 6; k++) apb_write(REG_TX_FRAMES + 12'(4 * k), random32() | 32'h1);
+    clear_expected_counts();
+    check_counters("counters cleared by writes");
+
     // the neighbouring words once more, each exactly the committed word
     wait_pc_idle();
     store_strict = 1'b1;
@@ -1680,6 +1739,8 @@ module csx_tb;
 
   task automatic test_bistmid();
     logic [1:0] previous;
+    logic [63:0] captured;
+    logic [29:0] status;
     logic [31:0] data;
     bit error;
     longint start;
@@ -1687,6 +1748,9 @@ module csx_tb;
     power_on();
     configure_standard();
     tap_reset();
+    tap_biststat(status);
+    if (status !== 30'd0) fail($sformatf("bistmid: BISTSTAT %h before any run", status));
+    else pass_check();
     pc_mode = PC_RANDOM;
     pc_ready_watch = 1'b1;
     tx_ready_percent = 5;
@@ -1716,6 +1780,24 @@ module csx_tb;
     if (!error) fail("bistmid: APB write in BIST mode ended without PSLVERR");
 
     bist_run("bistmid");
+
+    // A core reset lands between two TCK edges of a BISTSTAT capture, so the capture
+    // still sees the synchronized done while the result registers restart. The fail
+    // bits must read clear whichever side of the reset they come from.
+    tap_instruction(IR_BISTSTAT);
+    fork
+      tap_dr(30, 64'd0, captured);
+      begin
+        @(negedge clk_tck);
+        @(posedge clk_tck);
+        #2 rst_core_n = 1'b0;
+        repeat (8) @(posedge clk_core);
+        #0.1 rst_core_n = 1'b1;
+      end
+    join
+    if (captured[29:1] !== 29'd0) fail($sformatf("bistmid: BISTSTAT %h captured across a core reset", captured[29:0]));
+    else pass_check();
+    bist_run("bistmid after a core reset");
     keep_offering();
     core_cycles(200);
 
@@ -1740,6 +1822,79 @@ module csx_tb;
     wait_rx_verdicts(10000);
     store_drain(300);
     check_counters("after BIST");
+  endtask
+
+  // BIST LEFT EARLY
+  task automatic test_bistabort();
+    logic [1:0] previous;
+    logic [29:0] status;
+    int list [$];
+    longint start;
+
+    power_on();
+    configure_standard();
+    tap_reset();
+
+    // March C- left in its second or third element
+    lenient = 1'b1;
+    tap_testctrl(2'b10, previous);
+    quiet = 1'b1;
+    store_forget_all();
+    core_cycles(500);
+    quiet = 1'b0;
+    tap_testctrl(2'b00, previous);
+    settle_after_abort();
+    forget_configuration();
+    wait_core_up("after BIST left early");
+    configure_standard();
+
+    // every word once, then one word of all ones per bank of partition 0
+    pc_ready_watch = 1'b1;
+    solid_watch = 1'b1;
+    solid_ones_index = '{-1, -1};
+    for (int i = 0; i < STORE_WORDS; i++) list.push_back(i);
+    read_list_once(list);
+    for (int p = 0; p < 4; p++) begin
+      $display("bistabort: partition %0d holds %0d words of zeros and %0d of ones", p, solid_zeros[p], solid_ones[p]);
+      if (solid_zeros[p] == 0 || solid_ones[p] == 0)
+        fail($sformatf("bistabort: partition %0d does not hold both backgrounds", p));
+    end
+    if (solid_ones_index[0] < 0 || solid_ones_index[1] < 0) begin
+      fail("bistabort: no word of ones in one bank of partition 0");
+    end else begin
+      list.delete();
+      list.push_back(solid_ones_index[0]);
+      list.push_back(solid_ones_index[1]);
+      read_list_once(list);
+    end
+    solid_watch = 1'b0;
+    wait_pc_idle();
+    core_cycles(20);
+
+    // BIST under scan mode: the wrappers hold every SRAM, whose output keeps the word
+    // read last, so each engine must flag all of its SRAMs.
+    pc_ready_watch = 1'b0;
+    tap_testctrl(2'b01, previous);
+    quiet = 1'b1;
+    tap_testctrl(2'b11, previous);
+    start = cycle;
+    forever begin
+      tap_biststat(status);
+      if (status[0]) break;
+      if (cycle - start > 60000) begin
+        fail($sformatf("bistabort: BIST under scan mode not done (BISTSTAT %h)", status));
+        break;
+      end
+    end
+    if (status[0] && status[29:1] !== '1)
+      fail($sformatf("bistabort: BIST under scan mode gives fail bits %h, expected all set", status[29:1]));
+    else pass_check();
+
+    quiet = 1'b0;
+    tap_testctrl(2'b00, previous);
+    if (previous !== 2'b11) fail($sformatf("bistabort: TESTCTRL captured %b", previous));
+    forget_configuration();
+    wait_core_up("after BIST under scan mode");
   endtask
 
   // BANK HAMMER
@@ -2277,8 +2432,17 @@ module csx_tb;
     set_range(3, 1'b1, -40, 40);
     for (int s = 20; s < 28; s++) set_directory(s, 1'b1, 4 * s, 8);
 
-    // scan mode entered and left
+    // scan mode entered under precoder reads, and left
+    lenient = 1'b1;
+    pc_mode = PC_RANDOM;
+    pc_percent = 100;
+    core_cycles(20);
+    entry_watch = 1'b1;
     tap_testctrl(2'b01, previous);
+    core_cycles(20);
+    if (entry_low_cycles < 3) fail("capture: pc_req_ready stayed high in scan mode");
+    entry_watch = 1'b0;
+    pc_mode = PC_IDLE;
     quiet = 1'b1;
     apb_access(1'b1, REG_RANGE + 12'hC, 32'h8000_0000, data, error);
     if (!error) fail("capture: APB write in scan mode ended without PSLVERR");
@@ -2298,6 +2462,8 @@ module csx_tb;
     tap_testctrl(2'b00, previous);
     if (previous !== 2'b00) fail($sformatf("capture: TESTCTRL %b after Test-Logic-Reset", previous));
     wait_core_up("after scan mode");
+    core_cycles(20);
+    settle_after_abort();
     for (int s = 0; s < 64; s++) apb_expect(REG_DIR + 12'(4 * s), 32'h0, "directory after scan mode");
     apb_expect(REG_RANGE + 12'hC, {1'b1, 3'd0, 12'(40), 4'd0, 12'(-40)}, "RANGE_3 after scan mode");
     forget_configuration();
@@ -2383,6 +2549,7 @@ module csx_tb;
       "tckstop": test_tckstop();
       "bistmid": test_bistmid();
       "hammer": test_hammer();
+      "bistabort": test_bistabort();
       "tones": test_tones();
       "resets": test_resets();
       "capture": test_capture();
