@@ -36,13 +36,11 @@ recorded in [runs/runs.rst](runs/runs.rst).
 | Hold buffers | under 7% of cell area | not measured | | open |
 | Static IR drop | 3% at 1.25 times the workload power | not measured | | open |
 | Port budgets | pc_ 461 ps, ch_ 319 ps, tx_/rx_ 355 ps, APB 4 ns, TAP 8 ns | in the SDC; early sign-off passes | r06 1218cee | constraints met, routed slack not run |
-| Testbench | BENCH PASS on every run | 10 runs pass at both levels | signoff --only design,bench, 36e108c | met |
-| Mutants | 85% of 30, 70% of 20 control | partition 63% and 65%, top 70% and pass | signoff mutants, 4213356 and b5d214f | open, in signoff/pending |
+| Testbench | BENCH PASS on every run | 11 top runs and 12 partition runs pass | signoff --only design,bench, 5a37957 | met |
+| Mutants | 85% of 30, 70% of 20 control | partition 86.7% and passes (with its own bench), top 90% and 85% | signoff --only bench,mutants, 5a37957 | met; the partition's own-bench share alone (70%, 65%) is below the release bar |
 | Sign-off | SIGNOFF PASS at both levels | whole run not made | | open |
 
 ## Open items
-
-Every miss that sign-off reports stands in [signoff/pending](signoff/pending).
 
 - Clock trees, routing, GDS, the partition's final views and a whole
   `signoff run` at each level are not done, so skew, hold buffers, IR drop,
@@ -50,7 +48,8 @@ Every miss that sign-off reports stands in [signoff/pending](signoff/pending).
 - Scan flops are swapped in at placement, but the chains are not stitched and
   no lockup latch is connected yet, so chain balance and the scan shift
   simulation are open.
-- The mutant check is below its bar at both levels (signoff/pending).
+- The partition passes its mutant check only with its own extra bench, which
+  does not count at a release: the top-level bench alone catches 70% and 65%.
 - The top's placed slack (-12.2 ps) is a good placement rather than a robust
   margin: variants of the last RTL change placed between -113 and -283 ps
   (runs/r05_top_timing.rst).
@@ -91,6 +90,6 @@ The flow keeps to OpenROAD's commands, and tools/ alone names the tools.
 | constraints/ | SDC by level and mode (func, shift, bist) |
 | flow/ | the layout flow's Tcl library and the per-level floorplan, pin, macro and grid scripts |
 | checks/ | the project's own checks of targets that sign-off does not measure |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | sign-off configuration and the locked limits; a pending list is added for each miss that sign-off reports |
 | doc/ | plan (specification), interface, design review, integration notes |
 | runs/ | the table of runs, run records and layout pictures |
