@@ -21,14 +21,14 @@ recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS, func | 709 ps, within 5% at placement (WNS at least -35 ps) | partition 0.0 ps, top -12.2 ps | r04 bc07474, r06 1218cee | met partition, met top |
+| Setup at SS, func | 709 ps, within 5% at placement (WNS at least -35 ps) | partition 0.0 ps, top -12.2 ps | r04 bc07474, r06 1218cee | met at both levels |
 | Setup at SS, bist | as func | partition 0.0 ps, top -12.2 ps | r04 bc07474, r06 1218cee | as func |
 | Hold at SS, placement | 8 ps uncertainty | partition +30.0 ps, top +21.0 ps | r04, r06 1218cee | met on an ideal clock; FF not run |
 | SLVT share of cells | under 35% | partition 11.7%, top 16.0% | r04, r06 1218cee | met at placement |
 | Partition utilization | 64% | 58.2% placed | r04 | met at placement, routing growth to come |
 | Channels between partitions | at most 12 um, free of cells | 10.0 um, no cells | r06 1218cee | met |
 | Top outline | 2:1, partitions in a row | 676.0 x 336.4 um (2.009) | r06 1218cee | met |
-| Cells | 62,000 a partition, 25,000 top | 66,729 (L = 3) and 33,011 at synthesis | r01, r06 1218cee | over the plan, see doc/plan.rst |
+| Cells | 62,000 a partition, 25,000 top | 66,729 (L = 3) and 33,011 at synthesis | bc07474 (r01: 65,333), 1218cee | over the plan, see doc/plan.rst |
 | Throughput | slots_per_tone at most 72 | 72 | testbench workload, 36e108c | met in RTL |
 | Read latency | at most 7 cycles from pc_req_valid | 6 (workload), 7 (hammer) | testbench, 36e108c | met in RTL, routed netlist not simulated |
 | Scan chains | 24 a partition, 16 top, within 2% | 16,624 and 11,125 scan flops placed, chains not stitched | r04, r06 1218cee | open |
