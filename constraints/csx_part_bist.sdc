@@ -64,3 +64,7 @@ set_input_delay {*}$core -max 560 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 20 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 150 [get_ports scan_out*]
 set_output_delay {*}$core -min -20 [get_ports scan_out*]
+# The scan flops see SI only while scan_en is 1, and scan_en is held at 0 in this mode, so the
+# scan_in ports reach no register state here. The equivalence proof with scan_en at 0 shows the
+# netlist equal to the RTL, which reads no scan_in.
+set_false_path -from [get_ports scan_in*]

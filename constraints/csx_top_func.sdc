@@ -73,6 +73,10 @@ set_input_delay {*}$core -max 280 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 150 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The scan flops see SI only while scan_en is 1, and scan_en is held at 0 in this mode, so the
+# scan_in ports reach no register state here. The equivalence proof with scan_en at 0 shows the
+# netlist equal to the RTL, which reads no scan_in.
+set_false_path -from [get_ports scan_in*]
 
 # RESETS
 # rst_core_n and rst_apb_n are asynchronous and enter 3-flop synchronizers of their own domain,
