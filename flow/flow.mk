@@ -43,6 +43,19 @@ MACRO_LEFS_csx_top = $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_64x28.le
 VIEW_LIBS_csx_top = build/csx_part/csx_part_SS.lib
 BLACKBOXES_csx_top = csx_part
 DENSITY_csx_top = 0.55
+FAST_VIEW_LIBS_csx_top = build/csx_part/csx_part_FF.lib
+
+# Drawn cells for the GDS merge; the SRAMs have no drawn view and stay empty cells.
+CELL_GDS = $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+MACRO_GDS_csx_part =
+MACRO_GDS_csx_top = build/csx_part/final.gds
+
+# Threads by stage: the routers take eight, the rest four.
+PNR_THREADS_cts_func = 4
+PNR_THREADS_cts = 4
+PNR_THREADS_groute = 8
+PNR_THREADS_route = 8
+PNR_THREADS_final = 4
 
 # CONTENT STAMPS
 # A stage reruns only when the sum of its inputs and settings changes: the .sum file is
@@ -52,6 +65,19 @@ define content_sum
 	@mkdir -p $(dir $(1))
 	@{ cat $(2); echo '$(3)'; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# One layout stage: LEVEL, STAGE, PREVIOUS STAGE, SCRIPT, MODE.
+define stage_rule
+build/$(1)/$(2).sum: build/$(1)/$(3).odb FORCE
+	$$(call content_sum,$$@,build/$(1)/$(3).sum flow/lib/setup.tcl flow/lib/$(4).tcl flow/$(1)/settings.tcl constraints/$(1)_$(5).sdc,$$(DONT_USE) $$(PNR_THREADS_$(2)))
+
+build/$(1)/$(2).odb: PNR_THREADS = $$(PNR_THREADS_$(2))
+build/$(1)/$(2).odb: build/$(1)/$(2).sum
+	$$(flow_env_$(1)) FLOW_SDC=constraints/$(1)_$(5).sdc \
+	FLOW_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1)) $$(VIEW_LIBS_$(1))" \
+	FLOW_FAST_LIBS="$$(call corner_libs,FF) $$(MACRO_LIBS_$(1)) $$(FAST_VIEW_LIBS_$(1))" \
+	$$(PNR) flow/lib/$(4).tcl > build/$(1)/$(2).log 2>&1
 endef
 
 define level_rules
@@ -74,7 +100,7 @@ flow_env_$(1) = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) PLATFORM_DIR=$$(PLATFORM_D
 	FLOW_LEFS="$$(CELL_LEFS) $$(MACRO_LEFS_$(1))" FLOW_DONT_USE="$$(DONT_USE)" FLOW_REGIONS=$$(REGIONS)
 
 build/$(1)/floorplan.sum: build/$(1)/synth.v $$(filter build/%,$$(MACRO_LEFS_$(1)) $$(VIEW_LIBS_$(1))) FORCE
-	$$(call content_sum,$$@,build/$(1)/synth.v $$(wildcard flow/lib/*.tcl flow/$(1)/*.tcl) constraints/$(1)_func.sdc $$(filter build/%,$$(MACRO_LEFS_$(1)) $$(VIEW_LIBS_$(1))),$$(FLOW_VT) $$(REGIONS))
+	$$(call content_sum,$$@,build/$(1)/synth.v flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl $$(wildcard flow/$(1)/*.tcl) constraints/$(1)_func.sdc $$(filter build/%,$$(MACRO_LEFS_$(1)) $$(VIEW_LIBS_$(1))),$$(FLOW_VT) $$(REGIONS))
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.sum
 	$$(flow_env_$(1)) FLOW_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1)) $$(VIEW_LIBS_$(1))" \
@@ -83,7 +109,7 @@ build/$(1)/floorplan.odb: build/$(1)/floorplan.sum
 floorplan-$(1): build/$(1)/floorplan.odb
 
 build/$(1)/place.sum: build/$(1)/floorplan.odb FORCE
-	$$(call content_sum,$$@,build/$(1)/floorplan.sum flow/lib/setup.tcl flow/lib/place.tcl,$$(DENSITY_$(1)) $$(DONT_USE))
+	$$(call content_sum,$$@,build/$(1)/floorplan.sum flow/lib/setup.tcl flow/lib/place.tcl flow/lib/stitch.tcl,$$(DENSITY_$(1)) $$(DONT_USE))
 
 build/$(1)/place.odb: build/$(1)/place.sum
 	$$(flow_env_$(1)) FLOW_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1)) $$(VIEW_LIBS_$(1))" \
@@ -106,27 +132,37 @@ runs/$(1)_place.png: build/$(1)/place.odb flow/lib/picture.tcl
 
 picture-$(1): runs/$(1)_place.png
 
-build/$(1)/cts.sum: build/$(1)/place.odb FORCE
-	$$(call content_sum,$$@,build/$(1)/place.sum flow/lib/setup.tcl flow/lib/cts.tcl,$$(DONT_USE))
+# CLOCK TREE, ROUTING AND FINAL
+# From the tree on, each stage loads the fast corner beside the slow one. The shift-hold stage
+# reads the shift constraints, where scan_en is free.
+$$(eval $$(call stage_rule,$(1),cts_func,place,cts,func))
+$$(eval $$(call stage_rule,$(1),cts,cts_func,scan_hold,shift))
+$$(eval $$(call stage_rule,$(1),groute,cts,groute,func))
+$$(eval $$(call stage_rule,$(1),route,groute,droute,func))
+$$(eval $$(call stage_rule,$(1),final,route,final,func))
 
-build/$(1)/cts.odb: build/$(1)/cts.sum
-	$$(flow_env_$(1)) FLOW_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1)) $$(VIEW_LIBS_$(1))" \
-	$$(PNR) flow/lib/cts.tcl > build/$(1)/cts.log 2>&1
+build/$(1)/final.gds: build/$(1)/final.odb flow/lib/gds.py
+	python3 flow/lib/gds.py --def build/$(1)/final.def --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $$(abspath $$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $$(CELL_LEFS) $$(MACRO_LEFS_$(1))) \
+	  --gds $$(CELL_GDS) $$(MACRO_GDS_$(1)) --out $$@ > build/$(1)/gds.log 2>&1
 
 cts-$(1): build/$(1)/cts.odb
+groute-$(1): build/$(1)/groute.odb
+route-$(1): build/$(1)/route.odb
+final-$(1): build/$(1)/final.gds
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) picture-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # PARTITION VIEWS
 # The abstract and one timing view per corner, each corner in a session of its own.
-build/csx_part/views.sum: build/csx_part/place.odb FORCE
-	$(call content_sum,$@,build/csx_part/place.sum flow/lib/views.tcl,$(FLOW_VT))
+build/csx_part/views.sum: build/csx_part/final.odb FORCE
+	$(call content_sum,$@,build/csx_part/final.sum flow/lib/views.tcl,$(FLOW_VT))
 
 VIEW_CORNERS = SS TT FF
 build/csx_part/csx_part.lef $(foreach corner,$(VIEW_CORNERS),build/csx_part/csx_part_$(corner).lib) &: build/csx_part/views.sum
-	$(foreach corner,$(VIEW_CORNERS),$(flow_env_csx_part) FLOW_CORNER=$(corner) \
+	$(foreach corner,$(VIEW_CORNERS),$(flow_env_csx_part) FLOW_CORNER=$(corner) FLOW_VIEW_STAGE=final \
 	FLOW_LIBS="$(call corner_libs,$(corner)) $(MACRO_LIBS_csx_part)" \
 	$(PNR) flow/lib/views.tcl > build/csx_part/views_$(corner).log 2>&1 &&) true
 

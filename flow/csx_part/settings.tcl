@@ -1,3 +1,14 @@
 # ROUTING LAYERS
 # The partition keeps M7 and above for the top, which crosses it on M7 and feeds power from M8 and M9.
 set_routing_layers -signal M2-M6 -clock M2-M6
+
+# SCAN
+set scan_chains 24
+set scan_port_offset 0
+
+# CLOCK TREE AND ROUTING
+# The tree's skew bound keeps 10 ps of the partition's 60 ps for routing.
+set cts_max_skew 50
+set route_bottom M2
+set route_top M6
+set route_adjustments {M2-M6 0.25}

@@ -1,16 +1,74 @@
 source flow/lib/setup.tcl
 read_stage place
 set_dont_use $::env(FLOW_DONT_USE)
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked apart from the
+# registers that feed them. Their clock pins leave the clock net while the tree is built and are
+# then hung on the nearest leaf of the register tree, so that each SRAM is clocked with its flops.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fakeram* [$master getName]]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend sram_clocks $pin
+  $pin disconnect
+}
 
 # CLOCK TREE
-# The tree is routed on M5, whose resistance is far below the platform's clock estimate.
-# The skew bound is that of a partition, 60 ps.
+# The tree is built of SLVT buffers. Sign-off derates every clock path by 5% each way, and a port
+# path gets no credit for the clock path it shares with its register, so each 100 ps of insertion
+# costs a port register 10 ps of its setup and hold window.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -max_skew 60
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -max_skew $cts_max_skew
+
+# Leaf nets are those whose loads are all register clock pins.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      incr sinks
+    } else {
+      set sinks -1000000
+    }
+  }
+  if {$driver ne "" && $sinks > 0} {
+    lappend leaves [list $net [$driver getInst]]
+  }
+}
+foreach pin $sram_clocks {
+  lassign [[$pin getInst] getLocation] x0 y0
+  set pin_box [$pin getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts "SRAM clock [[$pin getInst] getName] on [$best getName], driver [expr {$best_distance / 1000.0}] um away"
+}
 
 # Port budgets count from the tree's mean arrival once it is built, so the constraints are read
 # again before timing repair.
@@ -19,13 +77,14 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage cts_built
+report_clock_skew > $build/cts_built.skew.rpt
 
 # TIMING REPAIR
-repair_timing -setup
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 estimate_parasitics -placement
-write_stage cts
-report_stage cts
-report_clock_skew > $build/cts.skew.rpt
+write_stage cts_func
+report_stage cts_func
+report_clock_skew > $build/cts_func.skew.rpt

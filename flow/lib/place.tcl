@@ -112,6 +112,9 @@ foreach inst $held {
 write_stage global_place
 report_stage global_place
 
+# SCAN CHAINS
+source flow/lib/stitch.tcl
+
 # PORT BUFFERS AND REPAIR
 # Global placement leaves some drivers of SRAM pins over the macros' edges, where no row lies, so
 # the cells are legalized first and repair sees the wires they will really drive. Every switching

@@ -3,8 +3,20 @@ set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
 
 # TIMING LIBRARIES
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+# From the clock tree on, the fast corner is loaded beside the slow one, so that hold is repaired
+# where it binds.
+if {[info exists ::env(FLOW_FAST_LIBS)]} {
+  define_corners SS FF
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner SS $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner FF $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # DESIGN
@@ -23,7 +35,7 @@ proc read_stage {name} {
   read_db $::build/$name.odb
   read_sdc $::env(FLOW_SDC)
   source $::platform/setRC.tcl
-  source flow/$::level/settings.tcl
+  uplevel #0 [list source flow/$::level/settings.tcl]
 }
 
 proc write_stage {name} {
@@ -66,7 +78,16 @@ proc report_stage {name} {
   report_design_area > $report
   report_wns -digits 1 >> $report
   report_tns -digits 1 >> $report
-  report_worst_slack -min -digits 1 >> $report
+  if {[info exists ::env(FLOW_FAST_LIBS)]} {
+    foreach corner {SS FF} {
+      set out [open $report a]
+      puts $out "hold $corner"
+      close $out
+      report_checks -path_delay min -scenes $corner -format slack_only -digits 1 >> $report
+    }
+  } else {
+    report_worst_slack -min -digits 1 >> $report
+  }
   set out [open $report a]
   puts $out [format "row_utilization %.4f" [expr {$cell_area / $row_area}]]
   puts $out "core_cells $total"

@@ -3,8 +3,14 @@ set corner $::env(FLOW_CORNER)
 
 # The constraints are read without the driving cell, which the timing model would add to every arc.
 set csx_views 1
-read_stage place
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_stage $::env(FLOW_VIEW_STAGE)
+set_propagated_clock [all_clocks]
+if {$::env(FLOW_VIEW_STAGE) eq "final"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # ABSTRACT
 # The partition uses every layer up to M6, so the top sees those layers blocked over the whole

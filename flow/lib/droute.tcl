@@ -1,0 +1,22 @@
+source flow/lib/setup.tcl
+set ::clock_tree_built 1
+read_stage groute
+set_dont_use $::env(FLOW_DONT_USE)
+set_propagated_clock [all_clocks]
+
+# DETAILED ROUTE
+# The global routes are made again from the saved placement, with the same settings as before.
+foreach {layers share} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
+global_route
+detailed_route -output_drc $build/droute_drc.rpt \
+  -bottom_routing_layer $route_bottom -top_routing_layer $route_top -verbose 1
+write_stage droute
+
+# TIMING REPAIR ON EXTRACTED WIRES
+repair_routed_timing -setup_margin 0 -hold_margin 2 \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+write_stage route
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage route

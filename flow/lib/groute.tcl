@@ -1,0 +1,26 @@
+source flow/lib/setup.tcl
+set ::clock_tree_built 1
+read_stage cts
+set_dont_use $::env(FLOW_DONT_USE)
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# Part of each layer's tracks is held back for the detailed router's pin access, most on the lower layers.
+foreach {layers share} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
+global_route -congestion_report_file $build/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage groute_first
+
+# TIMING REPAIR ON GLOBAL ROUTES
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/groute_congestion.rpt
+estimate_parasitics -global_routing
+write_stage groute
+report_stage groute
