@@ -700,9 +700,16 @@ module csx_packer (
   assign idle_data      = out_idle_load ? out_next_data : tx_data_q;
   assign idle_last      = out_idle_load ? out_next_last : tx_last_q;
 
+  // tx_tlast is a control output, so its register is reset; the data register is not.
   always_ff @(posedge clk) begin
     tx_data_q <= tx_tready ? ready_data : idle_data;
-    tx_last_q <= tx_tready ? ready_last : idle_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      tx_last_q <= 1'b0;
+    else
+      tx_last_q <= tx_tready ? ready_last : idle_last;
   end
 
   assign tx_tvalid = tx_valid_q;
