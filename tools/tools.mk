@@ -19,3 +19,14 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: tool-versions
+
+# GATE SIMULATION
+# Netlists run from X without the cells' specify blocks, so with zero delays.
+GATE_SIM = $(POPPY) sim --seed 1 --threads 4 -nospecify
+GATE_SIM_TOP = --top
+GATE_SIM_FILES = -f
+
+# SCAN SIMULATION
+# The cell models run without their specify blocks, from X, on four threads at most.
+SCAN_SIM_OPTIONS = -nospecify --threads 4 --seed 1
+scan_sim = $(POPPY) sim $(SCAN_SIM_OPTIONS) -f $(1) --top $(2)
