@@ -322,17 +322,25 @@ module csx_part
 
   // CHECKS
   // Scan shift leaves any state behind, so the checks rest in test_mode as well as in reset.
-  cin_within_credits : assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0) cin_hold |-> !cin_valid);
+  // The checks start with the first reset, since a simulation from a random start means nothing before it.
+  logic checks_armed = 1'b0;
 
-  rin_within_credits : assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0) rin_hold |-> !rin_valid);
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
 
-  take_only_valid : assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0)
+  cin_within_credits : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || test_mode !== 1'b0) cin_hold |-> !cin_valid);
+
+  rin_within_credits : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || test_mode !== 1'b0) rin_hold |-> !rin_valid);
+
+  take_only_valid : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || test_mode !== 1'b0)
     !(comp_take && !comp_valid) && !(rebuild_take && !rebuild_valid));
 
-  queue_reserved_place : assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0)
+  queue_reserved_place : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || test_mode !== 1'b0)
     done_comp_valid |-> queue_count != QUEUE_BITS'(QUEUE_DEPTH));
 
-  cout_within_credits : assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0)
+  cout_within_credits : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || test_mode !== 1'b0)
     cout_credits <= 3'(COUT_CREDITS));
 
 endmodule

@@ -376,12 +376,20 @@ module csx_store
 
   // CHECKS
   // Scan shift leaves any state behind, so the checks rest in test_mode as well as in reset.
-  no_buffer_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0) wr_valid |-> !(&slot_valid));
+  // The checks start with the first reset, since a simulation from a random start means nothing before it.
+  logic checks_armed = 1'b0;
 
-  urgent_until_written : assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0)
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
+  no_buffer_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || test_mode !== 1'b0) wr_valid |-> !(&slot_valid));
+
+  urgent_until_written : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || test_mode !== 1'b0)
     wr_urgent && !(|(written & slot_aged)) |=> wr_urgent);
 
-  urgent_when_aged : assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0) (|(slot_valid & slot_aged)) |-> wr_urgent);
+  urgent_when_aged : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || test_mode !== 1'b0) (|(slot_valid & slot_aged)) |-> wr_urgent);
 
   function automatic logic [WB_DEPTH-1:0] oldest_of(input logic [WB_DEPTH-1:0] member,
                                                       input logic [WB_DEPTH-1:0][WB_DEPTH-1:0] older);
@@ -397,17 +405,17 @@ module csx_store
     return result;
   endfunction
 
-  head_is_oldest_bank0 : assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0)
+  head_is_oldest_bank0 : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || test_mode !== 1'b0)
     head[0] == oldest_of(slot_valid & ~slot_bank, slot_older));
 
-  head_is_oldest_bank1 : assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0)
+  head_is_oldest_bank1 : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || test_mode !== 1'b0)
     head[1] == oldest_of(slot_valid & slot_bank, slot_older));
 
-  bank_order : assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0)
+  bank_order : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || test_mode !== 1'b0)
     (head_valid == 2'b11) |-> (bank1_first == (|(oldest_of(head[0] | head[1], slot_older) & head[1]))));
 
-  no_read_write_bank0 : assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0) !(bank_read[0] && grant[0]));
+  no_read_write_bank0 : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || test_mode !== 1'b0) !(bank_read[0] && grant[0]));
 
-  no_read_write_bank1 : assert property (@(posedge clk) disable iff (rst !== 1'b0 || test_mode !== 1'b0) !(bank_read[1] && grant[1]));
+  no_read_write_bank1 : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || test_mode !== 1'b0) !(bank_read[1] && grant[1]));
 
 endmodule

@@ -218,7 +218,15 @@ module csx_input (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) group_valid |-> queue_count != 3'(QUEUE_DEPTH));
+  // The checks start with the first reset, since a simulation from a random start means nothing before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) group_valid |-> queue_count != 3'(QUEUE_DEPTH));
 
   // DISTRIBUTION
   // A first tone that arrives while a sounding is still open closes that sounding in one cycle and is

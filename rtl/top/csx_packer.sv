@@ -168,7 +168,15 @@ module csx_packer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) event_in_valid |-> event_used != 3'(EVENT_DEPTH));
+  // The checks start with the first reset, since a simulation from a random start means nothing before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) event_in_valid |-> event_used != 3'(EVENT_DEPTH));
 
   assign event_valid      = event_used != 3'd0;
   assign event_is_first   = event_first[event_head];
@@ -612,7 +620,7 @@ module csx_packer (
       );
     end
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_here && read_here));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(write_here && read_here));
   end
 
   assign bist_rdata = {sram_rdata[1], sram_rdata[0]};
@@ -676,8 +684,8 @@ module csx_packer (
                + 3'(issue) + 3'(issue_q);
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) out_push |-> out_used != 3'(OUT_DEPTH));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) out_push |-> out_used != 3'(OUT_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     claimed - 3'(out_load_cond && tready_q) == out_used + 3'(issue_q) + 3'(beat_valid));
 
   // The late tx_tready pin picks between two loads worked out beforehand, so that it only drives the

@@ -431,7 +431,15 @@ module csx_parser (
     tone_start_near <= tone_start;
   end
 
-  near_copies_settled : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The checks start with the first reset, since a simulation from a random start means nothing before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
+  near_copies_settled : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     (parse_state == PARSE_LOOKUP && lookup_ack_q) |->
       end_g_near == 12'(header_first_g[parse_buffer]) + 12'(header_count[parse_buffer])
       && store_fits_near == (end_g_near <= 12'd2048) && store_room_near == 12'd2048 - end_g_near);
@@ -558,7 +566,7 @@ module csx_parser (
       tone_address <= tone_address + 11'd1;
   end
 
-  start_before_tone : assert property (@(posedge clk) disable iff (rst !== 1'b0) |stream_start |-> !emit);
+  start_before_tone : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) |stream_start |-> !emit);
 
   always_ff @(posedge clk) begin
     if (parse_state == PARSE_CHECK) begin
@@ -651,7 +659,7 @@ module csx_parser (
       );
     end
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_here && read_here));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(write_here && read_here));
   end
 
   assign bist_rdata = {sram_rdata[1], sram_rdata[0]};

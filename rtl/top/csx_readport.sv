@@ -113,17 +113,25 @@ module csx_readport
   // A dropped cycle is followed by at least P - 1 others, and a request accepted at
   // edge n is answered by the response register at edge n + 5. Together with a wait
   // of at most one cycle this bounds the latency from the first request cycle to 7.
+  // The checks start with the first reset, since a simulation from a random start means nothing before it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
   for (genvar k = 1; k < P; k++) begin : g_ready_gap
-    assert_ready_gap: assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(drop_q, k) |-> !drop_q);
+    assert_ready_gap: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) $past(drop_q, k) |-> !drop_q);
   end
 
   property latency_from_accept;
-    @(posedge clk) disable iff (rst !== 1'b0 || valid_enable !== 1'b1)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || valid_enable !== 1'b1)
       $past(pc_req_valid && pc_req_ready, 6) |-> pc_rsp_valid;
   endproperty
 
   property refused_request_waits_one_cycle;
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
       $past(pc_req_valid && drop_q && ready_enable) |-> ready_q;
   endproperty
 
