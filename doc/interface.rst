@@ -193,7 +193,7 @@ Top-level ports
      - out
      - 112
      -
-     - same numbering, 0 in the RTL until the chains are stitched
+     - same numbering, defined only in shift and untimed in the other modes
 
 Formats
 =======
@@ -604,8 +604,10 @@ Resets
 No port accepts a transfer while the logic behind it is in reset. The minimum
 lengths are 4 clk_core cycles for rst_core_n, 4 clk_apb cycles for rst_apb_n,
 and one clk_tck period for rst_tck_n (or any width above 1 ns with TCK stopped).
-The plan, section Resets, derives them. The resets may be applied alone or
-together, in any order.
+The plan, section Resets, derives them. At power-up rst_tck_n must be low
+before rst_core_n or rst_apb_n is released, because the test-control register
+that selects the modes and the APB clock has no other reset. After that the
+resets may be applied alone or together, in any order.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,1 @@
+tb/gate/csx_gate_tb.sv

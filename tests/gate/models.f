@@ -1,0 +1,2 @@
+tb/models/fakeram_256x128.v
+tb/models/fakeram7_64x28.v
