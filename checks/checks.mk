@@ -1,0 +1,164 @@
+# INPUTS
+# The checks read the final layouts. CHECK_STAGE=cts (or groute, route), or CHECK_STAGE_csx_top
+# for one level alone, points them at an earlier saved stage instead, whose netlist and
+# placement-estimated parasitics are written here first.
+CHECK_STAGE ?= final
+CHECKS_OUT = build/checks
+CHECK_LEVELS = csx_part csx_top
+SIGNOFF_REPORTS ?= build/signoff/csx_part/report.json build/signoff/csx_top/report.json
+
+stage_of = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
+check_netlist = $(if $(filter final,$(call stage_of,$(1))),build/$(1)/final.v,$(CHECKS_OUT)/stage/$(1)_$(call stage_of,$(1)).v)
+check_spef = $(if $(filter final,$(call stage_of,$(1))),build/$(1)/final.spef,$(CHECKS_OUT)/stage/$(1)_$(call stage_of,$(1)).spef)
+check_def = build/$(1)/$(call stage_of,$(1)).def
+PART_LEF = build/csx_part/csx_part.lef
+
+# The stage is read as it lies, and never rebuilt from here.
+define stage_views
+$(call check_netlist,$(1)) $(call check_spef,$(1)): PNR_THREADS = 2
+$(call check_netlist,$(1)) $(call check_spef,$(1)) &: checks/stage_netlist.tcl FORCE
+	@mkdir -p $(CHECKS_OUT)/stage
+	CHECK_ODB=build/$(1)/$(call stage_of,$(1)).odb CHECK_NETLIST=$(call check_netlist,$(1)) CHECK_SPEF=$(call check_spef,$(1)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LIBS="$(call corner_libs,SS) $(MACRO_LIBS_$(1)) $(VIEW_LIBS_$(1))" \
+	$(PNR) checks/stage_netlist.tcl > $(CHECKS_OUT)/stage/$(1)_$(call stage_of,$(1)).log 2>&1
+endef
+$(foreach level,$(CHECK_LEVELS),$(if $(filter final,$(call stage_of,$(level))),,$(eval $(call stage_views,$(level)))))
+
+# FLAT TIMING AND SKEW
+# One session for each mode and corner: OUT, MODE, CORNER, partition SPEF.
+CHECK_MODES = func shift bist
+CHECK_CORNERS = SS FF
+flat_session = CHECK_OUT=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_PART_SPEF=$(4) \
+	CHECK_TOP_NETLIST=$(call check_netlist,csx_top) CHECK_PART_NETLIST=$(call check_netlist,csx_part) \
+	CHECK_TOP_SPEF=$(call check_spef,csx_top) CHECK_SKEW_PARTITION=60 CHECK_SKEW_HIERARCHY=120 \
+	CHECK_LIBS="$(call corner_libs,$(3)) $(MACRO_LIBS_csx_top)" $(PNR) checks/flat_timing.tcl
+
+flat_figures = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_OUT)/flat/$(mode)_$(corner).figures))
+flat_inputs = checks/flat_timing.tcl $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)) $(call check_spef,$(level)))
+
+$(CHECKS_OUT)/flat/%.figures: PNR_THREADS = 2
+$(CHECKS_OUT)/flat/%.figures: $(flat_inputs) $(foreach mode,$(CHECK_MODES),constraints/csx_top_$(mode).sdc)
+	@mkdir -p $(CHECKS_OUT)/flat
+	@rm -f $@
+	$(call flat_session,$(CHECKS_OUT)/flat,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(call check_spef,csx_part)) \
+	  > $(CHECKS_OUT)/flat/$*.log 2>&1
+
+check-flat: $(flat_figures)
+	python3 checks/figures.py --names 'setup_wns_ps|setup_tns_ps|hold_wns_ps|hold_tns_ps|unannotated_drivers|partly_annotated_drivers' --expect 36 $^
+
+check-skew: $(CHECKS_OUT)/flat/func_SS.figures $(CHECKS_OUT)/flat/func_FF.figures
+	python3 checks/figures.py --names 'skew_ps|skew_with_srams_ps|insertion_ps' --expect 20 $^
+
+# The flat check must fail when the partition's wires are twenty times as heavy.
+check-flat-fault check-skew-fault: PNR_THREADS = 2
+check-flat-fault: $(flat_inputs)
+	@mkdir -p $(CHECKS_OUT)/fault
+	@rm -rf $(CHECKS_OUT)/fault/heavy
+	python3 checks/doctor.py spef --factor 20 $(call check_spef,csx_part) $(CHECKS_OUT)/fault/heavy.spef
+	$(call flat_session,$(CHECKS_OUT)/fault/heavy,func,SS,$(CHECKS_OUT)/fault/heavy.spef) > $(CHECKS_OUT)/fault/heavy.log 2>&1
+	grep "^FAIL setup_wns_ps" $(CHECKS_OUT)/fault/heavy/func_SS.figures
+
+# The skew check must fail when the partition's clock nets are twenty times as heavy.
+check-skew-fault: $(flat_inputs)
+	@mkdir -p $(CHECKS_OUT)/fault
+	@rm -rf $(CHECKS_OUT)/fault/clock
+	python3 checks/doctor.py spef --factor 20 --nets '^clknet' $(call check_spef,csx_part) $(CHECKS_OUT)/fault/clock.spef
+	$(call flat_session,$(CHECKS_OUT)/fault/clock,func,SS,$(CHECKS_OUT)/fault/clock.spef) > $(CHECKS_OUT)/fault/clock.log 2>&1
+	grep "^FAIL skew_ps func_SS/u_part" $(CHECKS_OUT)/fault/clock/func_SS.figures
+
+# HOLD BUFFERS
+# Both levels are judged before the target fails.
+check-hold: $(foreach level,$(CHECK_LEVELS),$(call check_def,$(level)))
+	status=0; \
+	python3 checks/hold_buffers.py csx_part $(call check_def,csx_part) || status=1; \
+	python3 checks/hold_buffers.py csx_top $(call check_def,csx_top) --lef $(PART_LEF) || status=1; \
+	exit $$status
+
+# The check must fail when every hold buffer of the partition stands thirty times over.
+check-hold-fault: $(call check_def,csx_part)
+	@mkdir -p $(CHECKS_OUT)/fault
+	python3 checks/doctor.py hold --copies 30 $< $(CHECKS_OUT)/fault/hold.def
+	if python3 checks/hold_buffers.py csx_part $(CHECKS_OUT)/fault/hold.def > $(CHECKS_OUT)/fault/hold.log; then \
+	  echo "hold buffer check passed a bad layout"; exit 1; fi
+	grep "^FAIL hold_buffer_area_share" $(CHECKS_OUT)/fault/hold.log
+
+# SLVT SHARE
+check-slvt: $(foreach level,$(CHECK_LEVELS),$(call check_def,$(level)))
+	status=0; \
+	python3 checks/slvt_share.py csx_part $(call check_def,csx_part) || status=1; \
+	python3 checks/slvt_share.py csx_top $(call check_def,csx_top) --lef $(PART_LEF) || status=1; \
+	exit $$status
+
+# The check must fail when every logic cell of the partition is SLVT.
+check-slvt-fault: $(call check_def,csx_part)
+	@mkdir -p $(CHECKS_OUT)/fault
+	python3 checks/doctor.py slvt $< $(CHECKS_OUT)/fault/slvt.def
+	if python3 checks/slvt_share.py csx_part $(CHECKS_OUT)/fault/slvt.def > $(CHECKS_OUT)/fault/slvt.log; then \
+	  echo "SLVT check passed a bad layout"; exit 1; fi
+	grep "^FAIL slvt_share" $(CHECKS_OUT)/fault/slvt.log
+
+# SCAN CHAIN BALANCE
+# Each chain's own line stays in the log.
+check-scan: $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
+	@mkdir -p $(CHECKS_OUT)
+	status=0; \
+	python3 checks/scan_balance.py csx_part $(call check_netlist,csx_part) > $(CHECKS_OUT)/scan_csx_part.log || status=1; \
+	python3 checks/scan_balance.py csx_top $(call check_netlist,csx_top) > $(CHECKS_OUT)/scan_csx_top.log || status=1; \
+	grep -hv "^INFO chain " $(CHECKS_OUT)/scan_csx_part.log $(CHECKS_OUT)/scan_csx_top.log; \
+	exit $$status
+
+# The check must fail when chain 0 of the partition skips its first 100 flops.
+check-scan-fault: $(call check_netlist,csx_part)
+	@mkdir -p $(CHECKS_OUT)/fault
+	python3 checks/doctor.py shorten --module csx_part --skip 100 $< $(CHECKS_OUT)/fault/scan.v
+	if python3 checks/scan_balance.py csx_part $(CHECKS_OUT)/fault/scan.v > $(CHECKS_OUT)/fault/scan.log; then \
+	  echo "scan check passed a bad netlist"; exit 1; fi
+	grep "^FAIL scan_balance" $(CHECKS_OUT)/fault/scan.log
+
+# PARTITION UTILIZATION AND CHANNELS
+check-utilization: $(call check_def,csx_part)
+	python3 checks/utilization.py csx_part $<
+
+# The check must fail when every cell of the partition is doubled.
+check-utilization-fault: $(call check_def,csx_part)
+	@mkdir -p $(CHECKS_OUT)/fault
+	python3 checks/doctor.py crowd $< $(CHECKS_OUT)/fault/crowded.def
+	if python3 checks/utilization.py csx_part $(CHECKS_OUT)/fault/crowded.def > $(CHECKS_OUT)/fault/crowded.log; then \
+	  echo "utilization check passed a bad layout"; exit 1; fi
+	grep "^FAIL utilization" $(CHECKS_OUT)/fault/crowded.log
+
+check-channels: $(call check_def,csx_top)
+	python3 checks/channels.py csx_top $< --lef $(PART_LEF)
+
+# The check must fail when u_part3 stands 20 um further east.
+check-channels-fault: $(call check_def,csx_top)
+	@mkdir -p $(CHECKS_OUT)/fault
+	python3 checks/doctor.py move --instance u_part3 --shift 20000 $< $(CHECKS_OUT)/fault/moved.def
+	if python3 checks/channels.py csx_top $(CHECKS_OUT)/fault/moved.def --lef $(PART_LEF) > $(CHECKS_OUT)/fault/moved.log; then \
+	  echo "channel check passed a bad layout"; exit 1; fi
+	grep "^FAIL channel_width_um u_part2-u_part3" $(CHECKS_OUT)/fault/moved.log
+
+# IR DROP OF BOTH LEVELS
+check-ir:
+	python3 checks/ir_drop.py $(SIGNOFF_REPORTS)
+
+# The check must fail on drops of 2.0% and 0.5% (3.1% at 1.25 times the power), and on a report
+# without the figure.
+check-ir-fault:
+	@mkdir -p $(CHECKS_OUT)/fault
+	python3 checks/doctor.py report --value 2.0 csx_part $(CHECKS_OUT)/fault/ir_part.json
+	python3 checks/doctor.py report --value 0.5 csx_top $(CHECKS_OUT)/fault/ir_top.json
+	python3 checks/doctor.py report csx_part $(CHECKS_OUT)/fault/ir_missing.json
+	if python3 checks/ir_drop.py $(CHECKS_OUT)/fault/ir_part.json $(CHECKS_OUT)/fault/ir_top.json > $(CHECKS_OUT)/fault/ir_high.log; then \
+	  echo "IR check passed a drop of 3.1%"; exit 1; fi
+	grep "^FAIL ir_drop_pct_sum" $(CHECKS_OUT)/fault/ir_high.log
+	if python3 checks/ir_drop.py $(CHECKS_OUT)/fault/ir_missing.json $(CHECKS_OUT)/fault/ir_top.json > $(CHECKS_OUT)/fault/ir_missing.log; then \
+	  echo "IR check passed a report without its figure"; exit 1; fi
+	grep "^FAIL no ir_drop_pct" $(CHECKS_OUT)/fault/ir_missing.log
+
+# ALL
+CHECK_NAMES = flat skew hold slvt scan utilization channels ir
+check-targets: $(addprefix check-,$(CHECK_NAMES))
+check-targets-fault: $(addsuffix -fault,$(addprefix check-,$(CHECK_NAMES)))
+
+.PHONY: check-targets check-targets-fault $(addprefix check-,$(CHECK_NAMES)) $(addsuffix -fault,$(addprefix check-,$(CHECK_NAMES)))
