@@ -1,6 +1,9 @@
 .DEFAULT_GOAL := check
 
 include flow/flow.mk
+include tests/scan/scan.mk
+include tests/gate/gate.mk
+include checks/checks.mk
 
 L ?= 3
 OUT = build/ci
