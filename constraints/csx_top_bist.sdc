@@ -77,6 +77,9 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # scan_in ports reach no register state here. The equivalence proof with scan_en at 0 shows the
 # netlist equal to the RTL, which reads no scan_in.
 set_false_path -from [get_ports scan_in*]
+# scan_out is defined only in shift; in this mode it shows the state of a chain's last flop, which
+# may stand anywhere at the top, so it is left untimed rather than held to the 150 ps budget.
+set_false_path -to [get_ports scan_out*]
 
 # RESETS
 # rst_core_n and rst_apb_n are asynchronous and enter 3-flop synchronizers of their own domain,
