@@ -25,6 +25,10 @@ CELL_LEFS = $(foreach vt,$(FLOW_VT),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt
 # slower after placement than synthesis had estimated, so adders are built from gates.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* FAx1*
 
+# Once the scan flops are in, the layout may size them: with every one held at x1, output port
+# registers driving their chain wire took 110 ps from clock to output.
+LAYOUT_DONT_USE = $(filter-out SDF*,$(DONT_USE))
+
 # LEVELS
 LEVELS = csx_part csx_top
 REGIONS ?= 0
@@ -55,6 +59,7 @@ PNR_THREADS_cts_func = 4
 PNR_THREADS_cts = 4
 PNR_THREADS_groute = 8
 PNR_THREADS_route = 8
+PNR_THREADS_eco = 8
 PNR_THREADS_final = 4
 
 # CONTENT STAMPS
@@ -70,7 +75,7 @@ endef
 # One layout stage: LEVEL, STAGE, PREVIOUS STAGE, SCRIPT, MODE.
 define stage_rule
 build/$(1)/$(2).sum: build/$(1)/$(3).odb FORCE
-	$$(call content_sum,$$@,build/$(1)/$(3).sum flow/lib/setup.tcl flow/lib/$(4).tcl flow/$(1)/settings.tcl constraints/$(1)_$(5).sdc,$$(DONT_USE) $$(PNR_THREADS_$(2)))
+	$$(call content_sum,$$@,build/$(1)/$(3).sum flow/lib/setup.tcl flow/lib/$(4).tcl flow/$(1)/settings.tcl constraints/$(1)_$(5).sdc,$$(LAYOUT_DONT_USE) $$(PNR_THREADS_$(2)))
 
 build/$(1)/$(2).odb: PNR_THREADS = $$(PNR_THREADS_$(2))
 build/$(1)/$(2).odb: build/$(1)/$(2).sum
@@ -97,7 +102,7 @@ synth-$(1): build/$(1)/synth.v
 # LAYOUT STAGES
 flow_env_$(1) = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) PLATFORM_DIR=$$(PLATFORM_DIR) \
 	FLOW_SDC=constraints/$(1)_func.sdc FLOW_DENSITY=$$(DENSITY_$(1)) \
-	FLOW_LEFS="$$(CELL_LEFS) $$(MACRO_LEFS_$(1))" FLOW_DONT_USE="$$(DONT_USE)" FLOW_REGIONS=$$(REGIONS)
+	FLOW_LEFS="$$(CELL_LEFS) $$(MACRO_LEFS_$(1))" FLOW_DONT_USE="$$(LAYOUT_DONT_USE)" FLOW_REGIONS=$$(REGIONS)
 
 build/$(1)/floorplan.sum: build/$(1)/synth.v $$(filter build/%,$$(MACRO_LEFS_$(1)) $$(VIEW_LIBS_$(1))) FORCE
 	$$(call content_sum,$$@,build/$(1)/synth.v flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl $$(wildcard flow/$(1)/*.tcl) constraints/$(1)_func.sdc $$(filter build/%,$$(MACRO_LEFS_$(1)) $$(VIEW_LIBS_$(1))),$$(FLOW_VT) $$(REGIONS))
@@ -109,7 +114,7 @@ build/$(1)/floorplan.odb: build/$(1)/floorplan.sum
 floorplan-$(1): build/$(1)/floorplan.odb
 
 build/$(1)/place.sum: build/$(1)/floorplan.odb FORCE
-	$$(call content_sum,$$@,build/$(1)/floorplan.sum flow/lib/setup.tcl flow/lib/place.tcl flow/lib/stitch.tcl,$$(DENSITY_$(1)) $$(DONT_USE))
+	$$(call content_sum,$$@,build/$(1)/floorplan.sum flow/lib/setup.tcl flow/lib/place.tcl flow/lib/stitch.tcl,$$(DENSITY_$(1)) $$(LAYOUT_DONT_USE))
 
 build/$(1)/place.odb: build/$(1)/place.sum
 	$$(flow_env_$(1)) FLOW_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1)) $$(VIEW_LIBS_$(1))" \
@@ -132,14 +137,15 @@ runs/$(1)_place.png: build/$(1)/place.odb flow/lib/picture.tcl
 
 picture-$(1): runs/$(1)_place.png
 
-# CLOCK TREE, ROUTING AND FINAL
+# CLOCK TREE, ROUTING, ECO AND FINAL
 # From the tree on, each stage loads the fast corner beside the slow one. The shift-hold stage
-# reads the shift constraints, where scan_en is free.
+# reads the shift constraints, where scan_en is free. The ECO stage repairs the routed database.
 $$(eval $$(call stage_rule,$(1),cts_func,place,cts,func))
 $$(eval $$(call stage_rule,$(1),cts,cts_func,scan_hold,shift))
 $$(eval $$(call stage_rule,$(1),groute,cts,groute,func))
 $$(eval $$(call stage_rule,$(1),route,groute,droute,func))
-$$(eval $$(call stage_rule,$(1),final,route,final,func))
+$$(eval $$(call stage_rule,$(1),eco,route,eco,func))
+$$(eval $$(call stage_rule,$(1),final,eco,final,func))
 
 build/$(1)/final.gds: build/$(1)/final.odb flow/lib/gds.py
 	python3 flow/lib/gds.py --def build/$(1)/final.def --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \

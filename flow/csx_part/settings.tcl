@@ -1,6 +1,7 @@
 # ROUTING LAYERS
 # The partition keeps M7 and above for the top, which crosses it on M7 and feeds power from M8 and M9.
-set_routing_layers -signal M2-M6 -clock M2-M6
+# Clock wires keep to M4 to M6, whose resistance per um is a fraction of M2's and M3's.
+set_routing_layers -signal M2-M6 -clock M4-M6
 
 # SCAN
 set scan_chains 24
@@ -12,3 +13,6 @@ set cts_max_skew 50
 set route_bottom M2
 set route_top M6
 set route_adjustments {M2-M6 0.25}
+
+# REPAIR
+set repair_wire_length 0

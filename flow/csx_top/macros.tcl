@@ -18,12 +18,16 @@ for {set index 0} {$index < 3} {incr index} {
 }
 
 # FRAME BUFFERS
-# The receive buffer stands in the north-west corner beside the rx_ pins and the transmit buffer
-# in the north-east corner beside the tx_ pins. Each pair faces an 8 um channel (MY and R0), as in
-# the partitions.
+# The transmit buffer stands in the north-east corner beside the tx_ pins. The receive buffer
+# stands halfway up the west cap: in the north-west corner it narrowed the way from the input
+# stage into the north strip, where the channel broadcast turns east, to two 9 um lanes, and global
+# routing overflowed there. The channel input pins stand above it. Each pair faces an 8 um channel
+# (MY and R0), as in the partitions.
 lassign [master_size fakeram_256x128] sram_width sram_height
 set channel 8.0
-set buffer_y [expr {$margin + $core_height - $sram_height - $macro_halo_y}]
+set north_y [expr {$margin + $core_height - $sram_height - $macro_halo_y}]
+set rx_y [expr {$margin + 10 * $row * round(($core_height - $sram_height) / 2 / (10 * $row))}]
+set rx_top [expr {$rx_y + $sram_height + $macro_halo_y}]
 set west_x [expr {$margin + ($row_x - $margin - 2 * $sram_width - $channel) / 2}]
 set east_x [expr {$part_x(3) + $part_width + ($margin + $core_width - $part_x(3) - $part_width - 2 * $sram_width - $channel) / 2}]
 foreach inst [macros_of fakeram_256x128] {
@@ -31,6 +35,7 @@ foreach inst [macros_of fakeram_256x128] {
     error "cannot tell the frame buffer of [$inst getName]"
   }
   set x [expr {$kind eq "rx" ? $west_x : $east_x}]
+  set buffer_y [expr {$kind eq "rx" ? $rx_y : $north_y}]
   if {$index == 0} {
     fix_macro $inst $x $buffer_y MY
     create_blockage -region [list [expr {$x + $sram_width}] [expr {$buffer_y - $macro_halo_y}] \

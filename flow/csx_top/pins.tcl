@@ -1,9 +1,9 @@
 # WEST EDGE
-# Channel input enters at the height of the north strip, where the input stage broadcasts to
-# the partitions.
-pin_group {ch_data*} left [expr {$part_y + 0.3 * $part_height}] [expr {$die_height - 2}]
+# Channel input enters above the receive buffer, towards the north strip, where the input stage
+# broadcasts to the partitions.
+pin_group {ch_data*} left [expr {$rx_top + 2}] [expr {$die_height - 2}]
 set_io_pin_constraint -pin_names [get_ports {ch_valid ch_ready ch_tone* ch_first ch_last ch_slot*}] \
-  -region left:[expr {$part_y + 0.3 * $part_height}]-[expr {$die_height - 2}]
+  -region left:[expr {$rx_top + 2}]-[expr {$die_height - 2}]
 
 # NORTH EDGE
 # Received frames enter at the west end and transmitted frames leave at the east end.
@@ -34,7 +34,11 @@ for {set bit 0} {$bit < 16} {incr bit} {
   lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 set_io_pin_constraint -pin_names $names -region bottom:2-[expr {$row_x - 2}]
-set_io_pin_constraint -pin_names [get_ports {apb_* jtag_* scan_en clk_* rst_*}] \
+set_io_pin_constraint -pin_names [get_ports {apb_* jtag_* scan_en rst_*}] \
   -region bottom:2-[expr {$part_x(1) - 2}]
+
+# The clocks enter under the middle channel, so that the tree is no deeper to one cap than to the other.
+set middle [expr {$part_x(2) - $gap / 2}]
+set_io_pin_constraint -pin_names [get_ports clk_*] -region bottom:[expr {$middle - 4}]-[expr {$middle + 4}]
 
 place_pins -hor_layers M4 -ver_layers M5

@@ -1,6 +1,7 @@
 # ROUTING LAYERS
 # M8 and M9 carry only the supply from the bumps.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Clock wires keep to M4 to M7, whose resistance per um is a fraction of M2's and M3's.
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # SCAN
 # The top's own chains use scan_in and scan_out 0 to 15; the partitions' chains pass straight through.
@@ -12,3 +13,9 @@ set cts_max_skew 50
 set route_bottom M2
 set route_top M7
 set route_adjustments {M2-M3 0.3 M4-M7 0.15}
+
+# REPAIR
+# The top's rows are mostly empty, so each repair may spend more cell area on a gain in slack: at
+# the default price the routed repair stopped 54 ps short with 660% of the cells' area still free.
+set_opt_config -area_per_period 20
+set repair_wire_length 0

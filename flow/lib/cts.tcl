@@ -73,15 +73,17 @@ foreach pin $sram_clocks {
 # Port budgets count from the tree's mean arrival once it is built, so the constraints are read
 # again before timing repair.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage cts_built
 report_clock_skew > $build/cts_built.skew.rpt
 
 # TIMING REPAIR
+# Hold is repaired without margin on estimated wires: a margin here left hold buffers on port
+# paths that setup could not pay for once routed. The routed stages keep 2 ps.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -15,7 +15,10 @@ detailed_route -output_drc $build/droute_drc.rpt \
 write_stage droute
 
 # TIMING REPAIR ON EXTRACTED WIRES
-repair_routed_timing -setup_margin 0 -hold_margin 2 \
+# Sign-off's extraction read 4 ps more setup and up to 20% more slew than the router's on the
+# partition, so the repair keeps that much in hand.
+repair_routed_timing -setup_margin 5 -hold_margin 2 \
+  -design_args {-slew_margin 20 -cap_margin 20} \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 write_stage route
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

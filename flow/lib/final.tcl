@@ -1,6 +1,6 @@
 source flow/lib/setup.tcl
 set ::clock_tree_built 1
-read_stage route
+read_stage eco
 set_propagated_clock [all_clocks]
 
 # FILL

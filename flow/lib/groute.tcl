@@ -14,9 +14,11 @@ estimate_parasitics -global_routing
 report_stage groute_first
 
 # TIMING REPAIR ON GLOBAL ROUTES
-repair_design
+# Hold waits for the extracted wires: padded here, the ports' hold buffers came out up to 60 ps
+# longer than routed timing asked for, and the ports' setup windows could not pay for them.
+# Slew and load keep 10% in hand, since the router's wires and sign-off's extraction differ.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 global_route -start_incremental

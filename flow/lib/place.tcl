@@ -104,6 +104,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "port registers held at their pins: [llength $held]"
 
+# Registers that a level places by design, where it has any.
+if {[file exists flow/$::level/guides.tcl]} {
+  source flow/$::level/guides.tcl
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(FLOW_DENSITY)
 foreach inst $held {
@@ -146,7 +151,7 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer_[$bterm getName] -net_name port_net_[$bterm getName]
   puts "port buffer added at [$bterm getName]"
 }
-repair_design
+repair_design -max_wire_length $::repair_wire_length
 write_stage repair_design
 report_stage repair_design
 
@@ -154,7 +159,7 @@ report_stage repair_design
 # Setup is repaired with 10 ps in hand for the clock tree. The utilization cap keeps room in the
 # rows for the tree and hold buffers.
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -max_utilization 75
-repair_design
+repair_design -max_wire_length $::repair_wire_length
 
 # DETAILED PLACEMENT
 detailed_placement

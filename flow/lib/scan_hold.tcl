@@ -8,7 +8,7 @@ read_stage cts_func
 set_dont_use $::env(FLOW_DONT_USE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement
 estimate_parasitics -placement

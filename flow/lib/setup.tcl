@@ -19,6 +19,20 @@ if {[info exists ::env(FLOW_FAST_LIBS)]} {
   }
 }
 
+# CONSTRAINTS
+# The flow times memory BIST together with the functional mode: the case analysis that holds
+# bist_mode at 0 is taken off again, so that repair also sees the paths that only BIST uses.
+# bist_mode itself is static within a mode, so no path starts from it here.
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  if {[string match *_func.sdc $::env(FLOW_SDC)]} {
+    foreach object [concat [get_ports -quiet bist_mode] [get_pins -quiet u_sync_bist_mode.stage2_q*/QN]] {
+      unset_case_analysis $object
+      set_false_path -through $object
+    }
+  }
+}
+
 # DESIGN
 proc read_netlist {netlist} {
   read_lef $::platform/lef/asap7_tech_1x_201209.lef
@@ -27,15 +41,15 @@ proc read_netlist {netlist} {
   }
   read_verilog $netlist
   link_design $::level
-  read_sdc $::env(FLOW_SDC)
+  read_constraints
   source $::platform/setRC.tcl
 }
 
 proc read_stage {name} {
   read_db $::build/$name.odb
-  read_sdc $::env(FLOW_SDC)
-  source $::platform/setRC.tcl
   uplevel #0 [list source flow/$::level/settings.tcl]
+  read_constraints
+  source $::platform/setRC.tcl
 }
 
 proc write_stage {name} {

@@ -1,15 +1,16 @@
 # SCAN CHAINS BY LOCATION
-# The scan flops are ordered along a snake over the core, in bands of four rows, after the first
-# global placement, and the order is cut into chains of equal length. At the top the flops of each
-# clock tree come together, and a lockup latch, clocked by the launching flop's tree, stands
-# wherever a chain passes from one tree to the next. Every chain ends in a lockup latch: a
-# partition's own from the RTL (u_scan_lockup), and at the top one added beside the scan_out pin.
-# The kit's scan flop drives QN only, so every flop inverts the shifted data.
+# After the first global placement the scan flops are split into as many groups as there are
+# chains, by cutting the set in two across its longer side again and again, so that each group is
+# compact and the groups' sizes differ by one flop at most. At the top no group then spans a
+# partition. Within a group the flops of each clock tree come together, and each tree's flops follow
+# a snake over the group in bands of four rows. A lockup latch, clocked by the launching flop's
+# tree, stands wherever a chain passes from one tree to the next. Every chain ends in a lockup
+# latch: a partition's own from the RTL (u_scan_lockup), and at the top one added beside the
+# chain's last flop. The kit's scan flop drives QN only, so every flop inverts the shifted data.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set band [expr {4 * 0.27 * $dbu}]
-set core_box [$block getCoreArea]
+set band [expr {int(4 * 0.27 * $dbu)}]
 
 # Where a flop's clock comes from: a port, or the cell that drives its clock net.
 proc clock_root {inst} {
@@ -32,41 +33,60 @@ proc connect_new {iterm name} {
   return $net
 }
 
+# Entries are {root x y inst}.
+proc bisect {flops count} {
+  if {$count == 1} {
+    return [list $flops]
+  }
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $flops]
+  set first_count [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $sorted]) * $first_count / $count))}]
+  concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
+    [bisect [lrange $sorted $cut end] [expr {$count - $first_count}]]
+}
+
+proc snake_order {flops} {
+  global band
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop root x y inst
+    set stripe [expr {$y / $band}]
+    lappend keyed [list $root $stripe [expr {$stripe % 2 ? -$x : $x}] $inst]
+  }
+  set sizes {}
+  foreach entry $keyed {
+    dict incr sizes [lindex $entry 0]
+  }
+  set ordered {}
+  foreach {root size} [lsort -stride 2 -index 1 -integer -decreasing $sizes] {
+    set members [lsearch -all -inline -index 0 -exact $keyed $root]
+    lappend ordered {*}[lsort -integer -index 1 [lsort -integer -index 2 $members]]
+  }
+  return $ordered
+}
+
 # FLOPS
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set root [clock_root $inst]
   lassign [$inst getLocation] x y
-  set stripe [expr {int($y / $band)}]
-  set along [expr {$stripe % 2 ? -$x : $x}]
-  lappend flops [list $root $stripe $along $inst]
-  dict incr tree_size $root
+  lappend flops [list [clock_root $inst] $x $y $inst]
 }
-
-# The largest tree comes first, so that each smaller one lies within as few chains as possible.
-set trees [lsort -command {apply {{a b} {
-  global tree_size
-  expr {[dict get $tree_size $b] - [dict get $tree_size $a]}
-}}} [dict keys $tree_size]]
-set ordered {}
-foreach root $trees {
-  set members [lsearch -all -inline -index 0 -exact $flops $root]
-  set members [lsort -integer -index 1 [lsort -integer -index 2 $members]]
-  lappend ordered {*}$members
-}
+set groups [bisect $flops $::scan_chains]
 
 # CHAINS
-set count [llength $ordered]
+set count [llength $flops]
 set chains $::scan_chains
 set report [open $::build/scan_chains.rpt w]
 puts $report "flops $count chains $chains"
 set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $count / $chains}]
-  set last [expr {($chain + 1) * $count / $chains - 1}]
   set scan_in [$block findBTerm "scan_in\[[expr {$chain + $::scan_port_offset}]\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
@@ -78,7 +98,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set length 0
   set inversions 0
   set members {}
-  foreach entry [lrange $ordered $first $last] {
+  foreach entry [snake_order [lindex $groups $chain]] {
     lassign $entry root stripe along inst
     if {$previous ne "" && $root ne $previous_root} {
       # Lockup latch between two clock trees, beside the launching flop.
@@ -103,9 +123,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr inversions
   }
 
-  # Chain end: the partition's lockup latch from the RTL, or at the top a new one beside the
-  # scan_out pin, which leaves its tie. Either way the last flop has half a cycle to reach the latch,
-  # and the port sees the latch open only on the falling edge.
+  # Chain end: the partition's lockup latch from the RTL, or at the top a new one beside the last
+  # flop, in place of the port's tie. The port then sees the chain change only on the falling edge.
   set scan_out [$block findBTerm "scan_out\[[expr {$chain + $::scan_port_offset}]\]"]
   set end_latch [$block findInst "u_scan_lockup\[$chain\].u_cell"]
   if {$end_latch ne "NULL"} {
@@ -116,10 +135,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $scan_out disconnect
     set end_latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] scan_lockup_end_$chain]
     [$end_latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-    set pin [$scan_out getBBox]
-    set x [expr {min(max([$pin xMin], [$core_box xMin]), [$core_box xMax] - [[$end_latch getMaster] getWidth])}]
-    set y [expr {min(max([$pin yMin], [$core_box yMin]), [$core_box yMax] - [[$end_latch getMaster] getHeight])}]
-    $end_latch setLocation $x $y
+    $end_latch setLocation {*}[$previous getLocation]
     $end_latch setPlacementStatus PLACED
     $scan_out connect [connect_new [$end_latch findITerm Q] scan_out_net_$chain]
     incr lockups
