@@ -174,11 +174,17 @@ build/csx_part/csx_part.lef $(foreach corner,$(VIEW_CORNERS),build/csx_part/csx_
 
 views-csx_part: build/csx_part/csx_part_SS.lib
 
+# BUMPS
+# The top's supply feed points for sign-off, one set under each bump, taken from the final DEF's M9
+# straps. The file is committed, so this runs again only when the grid or outline changes.
+bumps: build/csx_top/final.odb
+	python3 flow/csx_top/bumps.py build/csx_top/final.def --out signoff/csx_top.bumps.toml
+
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 pictures: $(addprefix picture-,$(LEVELS))
 
-.PHONY: FORCE synth floorplan place pictures views-csx_part
+.PHONY: FORCE synth floorplan place pictures views-csx_part bumps
 
 .DEFAULT_GOAL := $(flow_default_goal)

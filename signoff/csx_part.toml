@@ -113,6 +113,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup*"]
+reason = "lockup latch at the end of each scan chain, transparent while the clock is low"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "csx_engine"
+text = ["if (!input_angle(p)) begin", "if (p - 32 inside {3, 4, 5, 8, 9, 11}) begin", "return (input_value(p) < 0 && input_angle(p))"]
+reason = "load_const_mask and load_const_value take only the generate index of a context register, so each instance takes one arm fixed at elaboration. With the register map of the L = 3 schedule every register that keeps admission constants either takes a matrix element at admission or holds no angle, so the arms after the first two returns are never called"
+
 [files]
 synth = "build/csx_part/synth.v"
 def = "build/csx_part/final.def"
