@@ -66,7 +66,8 @@
       "+test=tones",
       "+test=resets",
       "+test=capture",
-      "+test=bistabort"
+      "+test=bistabort",
+      "+test=edges"
     ]
   },
   "spec": "doc/plan.rst",

@@ -33,6 +33,7 @@ module csx_tb;
   localparam int RX_COUNT_ZERO = 4;
   localparam int RX_COUNT_BIG = 5;
   localparam int RX_OVER_BUFFER = 6;
+  localparam int RX_HUGE = 7;
 
   // frame outcomes
   localparam int OUT_ACCEPT = 0;
@@ -644,6 +645,11 @@ module csx_tb;
         extra = random_range(256, 320);
         repeat (extra) beats.push_back({random32(), random32(), random32(), random32()});
       end
+      // 512 beats more than the count asks for, so a beat counter that wrapped at 9 bits
+      // would find the length right
+      RX_HUGE: begin
+        repeat (512) beats.push_back({random32(), random32(), random32(), random32()});
+      end
       default: ;
     endcase
 
@@ -1161,7 +1167,8 @@ module csx_tb;
   endtask
 
   // Queues one sounding of the given tones and the frames it must produce.
-  function automatic int queue_sounding(int slot, int tones [$], matrix_t matrices [$]);
+  // An open sounding leaves ch_last off its final tone, so the next ch_first closes it.
+  function automatic int queue_sounding(int slot, int tones [$], matrix_t matrices [$], bit open);
     int kept;
     ch_item_t item;
     kept = 0;
@@ -1171,7 +1178,7 @@ module csx_tb;
       item.data = matrix;
       item.tone = 12'(tones[t]);
       item.first = t == 0;
-      item.last = t == tones.size() - 1;
+      item.last = t == tones.size() - 1 && !open;
       item.slot = 6'(slot);
       ch_queue.push_back(item);
       ch_kept_queue.push_back(tone_kept(tones[t]));
@@ -1200,6 +1207,7 @@ module csx_tb;
   bit build_busy = 1'b0;
   bit build_pending = 1'b0;
   bit build_sounding = 1'b0;
+  bit build_open = 1'b0;
   int build_arguments [4];
   int build_tones [$];
   matrix_t build_matrices [$];
@@ -1211,7 +1219,7 @@ module csx_tb;
   initial begin
     forever begin
       wait (build_pending);
-      if (build_sounding) build_result = queue_sounding(build_arguments[0], build_tones, build_matrices);
+      if (build_sounding) build_result = queue_sounding(build_arguments[0], build_tones, build_matrices, build_open);
       else build_result = rx_frame(build_arguments[0], build_arguments[1], build_arguments[2], build_arguments[3]);
       build_pending = 1'b0;
     end
@@ -1232,9 +1240,10 @@ module csx_tb;
     build_busy = 1'b0;
   endtask
 
-  task automatic send_sounding(int slot, int tones [$], matrix_t matrices [$]);
+  task automatic send_sounding(int slot, int tones [$], matrix_t matrices [$], bit open = 1'b0);
     build_claim();
     build_sounding = 1'b1;
+    build_open = open;
     build_arguments[0] = slot;
     build_tones = tones;
     build_matrices = matrices;
@@ -2508,6 +2517,220 @@ module csx_tb;
     if (previous !== 2'b00) fail($sformatf("capture: TESTCTRL %b after rst_tck_n", previous));
   endtask
 
+  // EDGE CASES
+  // TAP scans through the pause states, soundings closed by the next ch_first, full-scale
+  // element codes and frames of more than 511 beats.
+  bit tap_expect_tdo [$];
+
+  function automatic void tap_step(bit tms, bit tdi, bit tdo);
+    tap_queue(tms, tdi);
+    tap_expect_tdo.push_back(tdo);
+  endfunction
+
+  task automatic tap_run_checked(string what);
+    int bad;
+    tap_run();
+    bad = -1;
+    for (int k = 0; k < tap_expect_tdo.size(); k++) begin
+      if (bad < 0 && (k >= tap_tdo.size() || tap_tdo[k] !== tap_expect_tdo[k])) bad = k;
+    end
+    if (bad >= 0)
+      fail($sformatf("%s: jtag_tdo at TAP step %0d is %b, expected %b", what, bad,
+                     bad < tap_tdo.size() ? tap_tdo[bad] : 1'bx, tap_expect_tdo[bad]));
+    else pass_check();
+    tap_expect_tdo.delete();
+  endtask
+
+  // From Run-Test/Idle, an instruction shifted in two halves with a pause between them
+  function automatic void tap_ir_paused(logic [3:0] code);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_step(1'b0, code[0], 1'b1);
+    tap_step(1'b1, code[1], 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_step(1'b0, code[2], 1'b1);
+    tap_step(1'b1, code[3], 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+  endfunction
+
+  task automatic tap_pause_checks();
+    logic [63:0] captured;
+
+    // Capture-IR straight to Update-IR loads the capture value 0101, which selects BYPASS
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_run_checked("IR capture to update");
+    tap_dr(8, 64'hA5, captured);
+    if (captured[7:1] !== 7'h25 || captured[0] !== 1'b0)
+      fail($sformatf("instruction 0101: DR scan gives %h, not BYPASS", captured[7:0]));
+    else pass_check();
+
+    // IDCODE through Pause-IR, then a DR scan that pauses before and inside the shift
+    tap_ir_paused(IR_IDCODE);
+    tap_run_checked("IR scan with pauses");
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    for (int b = 0; b < 16; b++) tap_step(b == 15, 1'b0, IDCODE_VALUE[b]);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    for (int b = 16; b < 32; b++) tap_step(b == 31, 1'b0, IDCODE_VALUE[b]);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_run_checked("IDCODE scan with pauses");
+
+    // Exit2-DR straight to Update-DR
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    for (int b = 0; b < 8; b++) tap_step(b == 7, 1'b0, IDCODE_VALUE[b]);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b1, 1'b0, 1'b0);
+    tap_step(1'b0, 1'b0, 1'b0);
+    tap_run_checked("IDCODE scan left from Exit2-DR");
+
+    // the paused instruction scan must also load a code that changes the DR
+    tap_ir_paused(IR_BYPASS);
+    tap_run_checked("BYPASS loaded with pauses");
+    tap_dr(8, 64'h5A, captured);
+    if (captured[7:1] !== 7'h5A || captured[0] !== 1'b0)
+      fail($sformatf("BYPASS loaded with pauses: DR scan gives %h", captured[7:0]));
+    else pass_check();
+    tap_check_idcode("after the pause scans");
+  endtask
+
+  // Element codes over the whole 12-bit range, not a matrix with orthonormal columns
+  function automatic matrix_t full_scale_matrix(int kind);
+    matrix_t matrix;
+    for (int e = 0; e < 32; e++) begin
+      logic [11:0] code;
+      case (kind)
+        0: code = 12'h800;
+        1: code = 12'h7FF;
+        2: code = e % 2 == 0 ? 12'h800 : 12'h7FF;
+        3: code = random_range(0, 2) == 0 ? 12'h000 : (random_range(0, 1) == 0 ? 12'h800 : 12'h7FF);
+        default: code = 12'(random32());
+      endcase
+      matrix[12 * e +: 12] = code;
+    end
+    return matrix;
+  endfunction
+
+  task automatic test_edges();
+    int tones [$];
+    matrix_t matrices [$];
+
+    power_on();
+    configure_standard();
+    pc_ready_watch = 1'b1;
+    tap_reset();
+    tap_pause_checks();
+
+    // Soundings closed by the next ch_first. With the transmit port stalled the packer takes no
+    // more events, and each sounding costs an event at its opening and one at its close. One of
+    // the two rounds, which differ by a one-tone sounding, then finds no event space while an
+    // open sounding waits to close.
+    for (int round = 0; round < 2; round++) begin
+      int frames_before;
+      frames_before = tx_frames_seen;
+      tx_hold = 1'b1;
+      for (int n = 0; n < 3; n++) send_simple_sounding(n, 4 * n, 8, 4);
+      if (round == 0) send_simple_sounding(3, 0, 1, 4);
+      tones = '{0, 4, 5, 8};
+      for (int n = 0; n < 4; n++) send_sounding((n + 1) % 4, tones, no_matrices, 1'b1);
+      send_simple_sounding(1, -40, 3, 4);
+      core_cycles(2000);
+      if (tx_frames_seen != frames_before) fail("edges: a frame came out while tx_tready was low");
+      tx_hold = 1'b0;
+      wait_tx_done(20000);
+    end
+
+    // open soundings for an invalid slot and with no kept tone
+    tones = '{0, 4, 5, 8, 12, 16, 17, 20, 24, 28, 32};
+    send_sounding(4, tones, no_matrices, 1'b1);
+    tones = '{1, 2, 3};
+    send_sounding(2, tones, no_matrices, 1'b1);
+    tones = '{-8, -4, 0};
+    send_sounding(3, tones, no_matrices, 1'b1);
+    send_simple_sounding(0, -40, 3, 4);
+    wait_tx_done(20000);
+
+    // full-scale element codes against the bench model
+    tones.delete();
+    for (int t = 0; t < 40; t++) begin
+      tones.push_back(4 * t);
+      matrices.push_back(full_scale_matrix(t < 4 ? t : 4));
+    end
+    send_sounding(2, tones, matrices);
+    wait_tx_done(20000);
+
+    // over-long frames, each dropped for its length
+    send_frame(9, 0, 16, RX_HUGE);
+    send_frame(10, 0, 200, RX_HUGE);
+    send_frame(9, 0, 16, RX_GOOD);
+    wait_rx_verdicts(20000);
+    store_drain(300);
+    check_counters("edges");
+  endtask
+
+  // COUNTER CARRY
+  // Too long for the sign-off list: 65,530 frames of two beats, each dropped for its length,
+  // bring RX_DROP_LEN close to the carry into its upper half, and single frames then step it
+  // across with a read after each.
+  function automatic void rx_short_frame(int n);
+    rx_frame_t frame;
+    rx_queue.push_back('{data: {87'd0, 9'd0, 13'd0, 11'(n), 2'd0, 6'(n % 64)}, last: 1'b0});
+    rx_queue.push_back('{data: 128'(random32()), last: 1'b1});
+    frame.outcome = OUT_LEN;
+    frame.count = 0;
+    frame.tones = 0;
+    rx_frame_queue.push_back(frame);
+  endfunction
+
+  task automatic test_carry();
+    logic [31:0] value;
+
+    power_on();
+    configure_standard();
+    for (int n = 0; n < 65530; n++) begin
+      while (rx_queue.size() > 32) @(posedge clk_core);
+      rx_short_frame(n);
+    end
+    wait_rx_verdicts(20000);
+    apb_expect(REG_RX_DROP_LEN, 32'(exp_rx_drop_len), "carry: before the carry");
+
+    for (int n = 0; n < 12; n++) begin
+      longint start;
+      rx_short_frame(n);
+      start = cycle;
+      do apb_read(REG_RX_DROP_LEN, value);
+      while (value < exp_rx_drop_len && cycle - start < 2000);
+      if (value !== 32'(exp_rx_drop_len))
+        fail($sformatf("carry: RX_DROP_LEN reads %h after frame %0d, expected %h", value, exp_rx_drop_len,
+                       exp_rx_drop_len));
+      else pass_check();
+    end
+    check_counters("carry");
+  endtask
+
   always @(posedge clk_core) begin
     if (trace && cycle % 2000 == 0)
       note($sformatf("cycle %0d: ch %0d accepted (%0d queued), rx %0d frames sent (%0d beats queued), tx %0d frames, %0d reads",
@@ -2520,6 +2743,7 @@ module csx_tb;
   initial begin
     real period;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (test_name == "carry") watchdog_ns = 2000000;
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed)) random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 1;
@@ -2553,6 +2777,8 @@ module csx_tb;
       "tones": test_tones();
       "resets": test_resets();
       "capture": test_capture();
+      "edges": test_edges();
+      "carry": test_carry();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
