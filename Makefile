@@ -26,6 +26,35 @@ signoff-design-%:
 signoff-mutants-%:
 	signoff run signoff/$*.toml --only mutants -j 4 --out $(OUT)/$*_mutants
 
+signoff-coverage-%:
+	signoff run signoff/$*.toml --only coverage -j 2 --out $(OUT)/$*_coverage
+
+# LONG TESTBENCH RUNS
+# Runs of the top testbench that the sign-off list leaves out. Each has a fault run that must fail.
+BENCH_TB = tb/models/fakeram_256x128.v tb/models/fakeram7_64x28.v tb/csx_ref_pkg.sv tb/csx_tb.sv
+bench_sim = $(GATE_SIM) $(GATE_SIM_TOP) csx_tb $(GATE_SIM_FILES) $(GATE)/cells.f $(1) $(BENCH_TB) $(2) > $(3) 2>&1
+
+bench-carry: $(GATE)/cells.f
+	mkdir -p $(OUT)
+	$(call bench_sim,$(FILES_csx_top),+test=carry,$(OUT)/bench_carry.log)
+	tail -n 1 $(OUT)/bench_carry.log | grep -qx "BENCH PASS"
+
+bench-carry-fault: $(GATE)/cells.f
+	mkdir -p $(OUT)/carry_fault
+	sed "s/high_q <= high_q + 16'd1;/high_q <= high_q;/" rtl/top/csx_regs.sv > $(OUT)/carry_fault/csx_regs.sv
+	! cmp -s rtl/top/csx_regs.sv $(OUT)/carry_fault/csx_regs.sv
+	if $(call bench_sim,$(subst rtl/top/csx_regs.sv,$(OUT)/carry_fault/csx_regs.sv,$(FILES_csx_top)),+test=carry,$(OUT)/carry_fault/sim.log); \
+	  then echo "the carry run passed a counter without carry"; exit 1; fi
+	grep -q "CHECK FAILED: carry: RX_DROP_LEN reads" $(OUT)/carry_fault/sim.log
+
+bench-edges-fault: $(GATE)/cells.f
+	mkdir -p $(OUT)/edges_fault
+	sed 's/tms ? EXIT2_DR : PAUSE_DR/tms ? EXIT2_DR : SHIFT_DR/' rtl/top/csx_tap.sv > $(OUT)/edges_fault/csx_tap.sv
+	! cmp -s rtl/top/csx_tap.sv $(OUT)/edges_fault/csx_tap.sv
+	if $(call bench_sim,$(subst rtl/top/csx_tap.sv,$(OUT)/edges_fault/csx_tap.sv,$(FILES_csx_top)),+test=edges,$(OUT)/edges_fault/sim.log); \
+	  then echo "the edge-case run passed a faulty TAP"; exit 1; fi
+	grep -q "CHECK FAILED: IDCODE scan with pauses" $(OUT)/edges_fault/sim.log
+
 signoff-early-%: place-%
 	signoff run signoff/$*.toml --early build/$*/place.def --out $(OUT)/$*_early
 
@@ -46,12 +75,52 @@ check-floorplan-fault: place-csx_part
 
 check-floorplan: check-floorplan-csx_part check-floorplan-csx_top check-floorplan-fault
 
+# LAYOUT
+# Both levels to GDS, with the partition's abstract and timing views, which the top is built against.
+layout: final-csx_part views-csx_part final-csx_top
+
+# Each routed level is held to sign-off's constraint, macro, supply, routing and slack checks. A
+# miss that signoff/pending lists leaves the run open, not failed.
+SIGNOFF_LAYOUT_CHECKS = constrained,sdc,exceptions,macros,grid,routing,slack
+signoff-layout-csx_part: final-csx_part
+signoff-layout-csx_top: final-csx_top
+signoff-layout-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_LAYOUT_CHECKS) -j 4 --out $(OUT)/$*_layout
+
+# OWN CHECKS
+# An own check of a target that fails stays open only while signoff/pending lists it under its
+# target name, as sign-off does with its own rows.
+own-check-%: layout
+	$(MAKE) -j 2 $* || { grep -q "^$* " signoff/pending && echo "$* fails and is listed in signoff/pending"; }
+
+OWN_CHECKS = check-flat check-skew check-hold check-slvt check-scan check-utilization check-channels
+OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS))
+
+# WHOLE SIGN-OFF
+# Every level from the sources to GDS, the sign-off command over each, then the project's own checks
+# and simulations. It runs outside CI.
+signoff: layout
+	signoff run signoff/csx_part.toml -j 4
+	signoff run signoff/csx_top.toml -j 4
+	$(MAKE) check-ir $(addprefix own-check-,$(OWN_CHECKS)) $(OWN_FAULTS) scan-sim gate-checks equiv
+
 # CI
 check: model-test signoff-design-csx_part signoff-design-csx_top
 
 mutants: signoff-mutants-csx_part signoff-mutants-csx_top
 
-ci: check mutants place views-csx_part check-floorplan signoff-early-csx_part signoff-early-csx_top
+coverage: signoff-coverage-csx_part signoff-coverage-csx_top bench-carry bench-carry-fault bench-edges-fault
 
-.PHONY: schedule cases model-test check check-floorplan ci mutants \
-  check-floorplan-csx_part check-floorplan-csx_top check-floorplan-fault
+ci-function: check mutants coverage
+
+ci-layout: layout signoff-layout-csx_part signoff-layout-csx_top check-floorplan \
+  signoff-early-csx_part signoff-early-csx_top equiv scan-sim gate-checks \
+  $(addprefix own-check-,$(OWN_CHECKS)) $(OWN_FAULTS)
+
+# The function checks and the layout run side by side.
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+.PHONY: schedule cases model-test check check-floorplan ci ci-function ci-layout mutants coverage \
+  check-floorplan-csx_part check-floorplan-csx_top check-floorplan-fault layout signoff \
+  bench-carry bench-carry-fault bench-edges-fault
