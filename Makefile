@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := check
 
 include flow/flow.mk
+include tools/equiv.mk
 include tests/scan/scan.mk
 include tests/gate/gate.mk
 include checks/checks.mk
