@@ -83,15 +83,13 @@ layout: final-csx_part views-csx_part final-csx_top
 # Each routed level is held to sign-off's constraint, macro, supply, routing and slack checks. A
 # miss that signoff/pending lists leaves the run open, not failed.
 SIGNOFF_LAYOUT_CHECKS = constrained,sdc,exceptions,macros,grid,routing,slack
-signoff-layout-csx_part: final-csx_part
-signoff-layout-csx_top: final-csx_top
 signoff-layout-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_LAYOUT_CHECKS) -j 4 --out $(OUT)/$*_layout
 
 # OWN CHECKS
 # An own check of a target that fails stays open only while signoff/pending lists it under its
 # target name, as sign-off does with its own rows.
-own-check-%: layout
+own-check-%:
 	$(MAKE) -j 2 $* || { grep -q "^$* " signoff/pending && echo "$* fails and is listed in signoff/pending"; }
 
 OWN_CHECKS = check-flat check-skew check-hold check-slvt check-scan check-utilization check-channels
@@ -100,7 +98,8 @@ OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS))
 # WHOLE SIGN-OFF
 # Every level from the sources to GDS, the sign-off command over each, then the project's own checks
 # and simulations. It runs outside CI.
-signoff: layout
+signoff:
+	$(MAKE) layout
 	signoff run signoff/csx_part.toml -j 4
 	signoff run signoff/csx_top.toml -j 4
 	$(MAKE) check-ir $(addprefix own-check-,$(OWN_CHECKS)) $(OWN_FAULTS) scan-sim gate-checks equiv
@@ -114,9 +113,14 @@ coverage: signoff-coverage-csx_part signoff-coverage-csx_top bench-carry bench-c
 
 ci-function: check mutants coverage
 
-ci-layout: layout signoff-layout-csx_part signoff-layout-csx_top check-floorplan \
+# The netlist checks read the final layouts without building them, so the layout comes first.
+LAYOUT_CHECKS = signoff-layout-csx_part signoff-layout-csx_top check-floorplan \
   signoff-early-csx_part signoff-early-csx_top equiv scan-sim gate-checks \
   $(addprefix own-check-,$(OWN_CHECKS)) $(OWN_FAULTS)
+
+ci-layout:
+	$(MAKE) layout
+	$(MAKE) -j 2 $(LAYOUT_CHECKS)
 
 # The function checks and the layout run side by side.
 ci:

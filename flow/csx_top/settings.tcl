@@ -10,6 +10,9 @@ set scan_port_offset 0
 
 # CLOCK TREE AND ROUTING
 set cts_max_skew 50
+# The tree takes buffers up to x24: with x12 at most, it reached the partitions' clock pins at
+# 525 ps and the top's flops at 733 ps, where x24 gave 365 and 540 ps.
+set cts_options {-buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}}
 set route_bottom M2
 set route_top M7
 set route_adjustments {M2-M3 0.3 M4-M7 0.15}

@@ -27,7 +27,7 @@ estimate_parasitics -placement
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew {*}$cts_options
 
 # Leaf nets are those whose loads are all register clock pins.
 set leaves {}
