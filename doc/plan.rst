@@ -576,6 +576,25 @@ Top
 The partitions stand in a row from west to east with cell-free channels of
 10 um (at most 12 um): 4 x 130 + 3 x 10 = 550 um. A 2:1 outline of 670 x 335 um
 leaves a cap of 60 um at each end and a strip of 45 um above and below the row.
+
+The built outline follows from the same three terms. The partition script sizes
+its rows for 64% utilization of the synthesized cell area grown by 24%, which
+gave 130.41 x 257.58 um; after routing its cells fill 55% of its rows, so the
+bound holds with room. The top takes 4 x 130.41 + 3 x 10 + 2 x 60 = 671.6 um
+of core width, 675.97 um of die width with its margins, and half of that as
+height (336.42 um), which leaves strips of 37 um above and below the row. The
+top's own cells and SRAMs take about 14,400 um2, under a fifth of the caps and strips,
+so the 2:1 ratio and not the top's area sets the height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die_area_um2 (top)
+     - 227,411 (675.97 x 336.42 um)
+   * - die_area_um2 (partition)
+     - 33,591 (130.41 x 257.58 um)
 Partitions route M1 to M6 and the top M1 to M7. M7 is vertical, so no east-west
 top signal can cross a partition and the long buses run in the strips.
 

@@ -10,11 +10,11 @@ set scan_port_offset 0
 # CLOCK TREE AND ROUTING
 # The tree's skew bound keeps 10 ps of the partition's 60 ps for routing.
 set cts_max_skew 50
+# Buffers up to x24 took the tree's latency from 253-267 ps to 223-239 ps.
+set cts_options {-buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}}
 set route_bottom M2
 set route_top M6
 set route_adjustments {M2-M6 0.25}
 
 # REPAIR
 set repair_wire_length 0
-# Buffers up to x24 took the tree's latency from 253-267 ps to 223-239 ps.
-set cts_options {-buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}}
