@@ -135,7 +135,13 @@ runs/$(1)_place.png: build/$(1)/place.odb flow/lib/picture.tcl
 	FLOW_DEF=build/$(1)/place.def FLOW_PICTURE=$$@ $$(OPENROAD) -no_splash -exit flow/lib/picture.tcl \
 	> build/$(1)/picture.log 2>&1
 
-picture-$(1): runs/$(1)_place.png
+runs/$(1)_final.png: build/$(1)/final.odb flow/lib/picture.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$$(PLATFORM_DIR) FLOW_LEFS="$$(CELL_LEFS) $$(MACRO_LEFS_$(1))" \
+	FLOW_DEF=build/$(1)/final.def FLOW_PICTURE=$$@ $$(OPENROAD) -no_splash -exit flow/lib/picture.tcl \
+	> build/$(1)/picture_final.log 2>&1
+
+picture-$(1): runs/$(1)_place.png runs/$(1)_final.png
 
 # CLOCK TREE, ROUTING, ECO AND FINAL
 # From the tree on, each stage loads the fast corner beside the slow one. The shift-hold stage

@@ -18,3 +18,6 @@ set route_adjustments {M2-M6 0.25}
 
 # REPAIR
 set repair_wire_length 0
+
+# ECO
+set eco_hold_margin 2

@@ -22,3 +22,8 @@ set route_adjustments {M2-M3 0.3 M4-M7 0.15}
 # the default price the routed repair stopped 54 ps short with 660% of the cells' area still free.
 set_opt_config -area_per_period 20
 set repair_wire_length 0
+
+# ECO
+# Sign-off read hold 2.3 ps below the router's at the top's pc_req_valid register, so the ECO
+# keeps 4 ps in hand.
+set eco_hold_margin 4

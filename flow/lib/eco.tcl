@@ -6,8 +6,8 @@ set_propagated_clock [all_clocks]
 
 # ROUTED REPAIR
 # The last misses on the routed database are taken in rounds for any gain, each routed and
-# extracted again, with the same margins as the routing stage.
-repair_routed_timing -all_gains -setup_margin 5 -hold_margin 2 -rounds 4 \
+# extracted again. The hold margin is the level's own.
+repair_routed_timing -all_gains -setup_margin 5 -hold_margin $eco_hold_margin -rounds 4 \
   -design_args {-slew_margin 20 -cap_margin 20} \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 write_stage eco

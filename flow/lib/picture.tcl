@@ -6,7 +6,10 @@ foreach lef $::env(FLOW_LEFS) {
 read_def $::env(FLOW_DEF)
 
 # The supply straps would hide the cells, so the picture shows cells, macros, pins and the outline.
-save_image -width 1200 \
+# The longer side of the picture is 1200 pixels.
+set die [[ord::get_db_block] getDieArea]
+set width [expr {int(1200.0 * min(1.0, double([$die dx]) / [$die dy]))}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {{Heat Maps/Placement Density} true} \

@@ -20,13 +20,14 @@ if {[info exists ::env(FLOW_FAST_LIBS)]} {
 }
 
 # CONSTRAINTS
-# The flow times memory BIST together with the functional mode: the case analysis that holds
-# bist_mode at 0 is taken off again, so that repair also sees the paths that only BIST uses.
-# bist_mode itself is static within a mode, so no path starts from it here.
+# The flow times memory BIST and scan shift together with the functional mode: the case analysis
+# that holds bist_mode and scan_en at 0 is taken off again, so that repair also sees the paths that
+# only BIST uses, the shift paths' hold, and the slew of the scan_en tree, which a constant net
+# does not have. Both signals are static within a mode, so no path is timed through them here.
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   if {[string match *_func.sdc $::env(FLOW_SDC)]} {
-    foreach object [concat [get_ports -quiet bist_mode] [get_pins -quiet u_sync_bist_mode.stage2_q*/QN]] {
+    foreach object [concat [get_ports -quiet {bist_mode scan_en}] [get_pins -quiet u_sync_bist_mode.stage2_q*/QN]] {
       unset_case_analysis $object
       set_false_path -through $object
     }
