@@ -7,7 +7,7 @@ from collections import defaultdict
 from layout import Verdicts
 
 # Cells that pass scan data on: buffers and inverters (A to Y) and lockup latches (D to Q).
-PASSING = [(re.compile(r"^(BUF|HB|INV)"), "A", "Y"), (re.compile(r"^DLL"), "D", "Q")]
+PASSING = [(re.compile(r"^(BUF|HB|INV|CKBUF|CKINV)"), "A", "Y"), (re.compile(r"^DLL"), "D", "Q")]
 SCAN_FLOP = re.compile(r"^SDF")
 LOCKUP = re.compile(r"^DLL")
 

@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked apart from the
 # registers that feed them. Their clock pins leave the clock net while the tree is built and are
-# then hung on the nearest leaf of the register tree, so that each SRAM is clocked with its flops.
+# then hung on the nearest leaf of their own clock's register tree, so that each SRAM is clocked
+# with its flops.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -14,8 +15,24 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [$inst findITerm clk]
-  lappend sram_clocks $pin
+  lappend sram_clocks $pin [$pin getNet]
   $pin disconnect
+}
+
+# The net at the head of a tree: up through the tree's buffers to the net that the clock came on.
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
 }
 
 # CLOCK TREE
@@ -50,8 +67,7 @@ foreach net [$block getNets] {
     lappend leaves [list $net [$driver getInst]]
   }
 }
-foreach pin $sram_clocks {
-  lassign [[$pin getInst] getLocation] x0 y0
+foreach {pin clock_net} $sram_clocks {
   set pin_box [$pin getBBox]
   set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -59,12 +75,18 @@ foreach pin $sram_clocks {
   set best_distance 0
   foreach leaf $leaves {
     lassign $leaf net driver
+    if {[tree_root $net] ne $clock_net} {
+      continue
+    }
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($dx - $px) + abs($dy - $py)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$clock_net getName] for [[$pin getInst] getName]"
   }
   $pin connect $best
   puts "SRAM clock [[$pin getInst] getName] on [$best getName], driver [expr {$best_distance / 1000.0}] um away"
