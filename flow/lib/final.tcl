@@ -26,6 +26,11 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
+# A fresh session's extraction feeds the SPEF, not the timer: the report reads the SPEF back for
+# each corner, as sign-off does.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/final.spef
+}
 report_stage final

@@ -6,8 +6,10 @@ set csx_views 1
 set ::clock_tree_built 1
 read_stage $::env(FLOW_VIEW_STAGE)
 set_propagated_clock [all_clocks]
+# The final stage's SPEF gives the wires. Extraction in this session would feed no timing: the
+# first views, made that way, had no wire delay at all and a clock tree 80 ps too short.
 if {$::env(FLOW_VIEW_STAGE) eq "final"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef $build/final.spef
 } else {
   estimate_parasitics -placement
 }
