@@ -59,6 +59,9 @@ set_output_delay {*}$core -min -20 $control_out
 
 # scan
 set_input_delay {*}$core -max 4000 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core -min 20 [get_ports {scan_en scan_in*}]
+# The top drives scan_in straight from its pins, with no register of its own in between, so the
+# partition meets hold from a minimum of 0; at 20 ps, flat timing of the top missed it by 16 ps.
+set_input_delay {*}$core -min 20 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core -min -20 [get_ports scan_out*]

@@ -20,4 +20,5 @@ set route_adjustments {M2-M6 0.25}
 set repair_wire_length 0
 
 # ECO
-set eco_hold_margin 2
+# Sign-off read up to 1.6 ps less hold than the router at the fast corner.
+set eco_hold_margin 4

@@ -1,13 +1,15 @@
 source flow/lib/setup.tcl
 
-# SHIFT HOLD
-# The func constraints hold scan_en at 0, which leaves the chains' shift paths out of hold repair.
-# This session reads the shift constraints, where scan_en is free, and repairs hold alone.
+# SHIFT MODE
+# This session reads the shift constraints and repairs setup and hold in that mode.
 set ::clock_tree_built 1
 read_stage cts_func
 set_dont_use $::env(FLOW_DONT_USE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Setup in shift is repaired too: the functional constraints leave scan_out untimed, and a chain's
+# end latch can stand far from its pin, which missed the shift budget by 250 ps in flat timing.
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement
