@@ -6,7 +6,9 @@ SYNTH = $(GATESYN) tools/synth.tcl
 # PLACE AND ROUTE
 LAYPNR ?= laypnr
 PNR_THREADS ?= 4
-PNR = $(LAYPNR) -no_splash -threads $(PNR_THREADS) -exit
+# The tool's own commands for the flow's step hooks (flow/lib/hooks.tcl).
+PNR_HOOKS = tools/pnr_hooks.tcl
+PNR = FLOW_HOOKS=$(PNR_HOOKS) $(LAYPNR) -no_splash -threads $(PNR_THREADS) -exit
 
 # SIMULATION AND EQUIVALENCE
 POPPY ?= poppy
