@@ -75,7 +75,7 @@ endef
 # One layout stage: LEVEL, STAGE, PREVIOUS STAGE, SCRIPT, MODE.
 define stage_rule
 build/$(1)/$(2).sum: build/$(1)/$(3).odb FORCE
-	$$(call content_sum,$$@,build/$(1)/$(3).sum flow/lib/setup.tcl flow/lib/$(4).tcl flow/$(1)/settings.tcl constraints/$(1)_$(5).sdc,$$(LAYOUT_DONT_USE) $$(PNR_THREADS_$(2)))
+	$$(call content_sum,$$@,build/$(1)/$(3).sum flow/lib/setup.tcl flow/lib/hooks.tcl $$(PNR_HOOKS) flow/lib/$(4).tcl flow/$(1)/settings.tcl constraints/$(1)_$(5).sdc,$$(LAYOUT_DONT_USE) $$(PNR_THREADS_$(2)))
 
 build/$(1)/$(2).odb: PNR_THREADS = $$(PNR_THREADS_$(2))
 build/$(1)/$(2).odb: build/$(1)/$(2).sum
@@ -105,7 +105,7 @@ flow_env_$(1) = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) PLATFORM_DIR=$$(PLATFORM_D
 	FLOW_LEFS="$$(CELL_LEFS) $$(MACRO_LEFS_$(1))" FLOW_DONT_USE="$$(LAYOUT_DONT_USE)" FLOW_REGIONS=$$(REGIONS)
 
 build/$(1)/floorplan.sum: build/$(1)/synth.v $$(filter build/%,$$(MACRO_LEFS_$(1)) $$(VIEW_LIBS_$(1))) FORCE
-	$$(call content_sum,$$@,build/$(1)/synth.v flow/lib/setup.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl $$(wildcard flow/$(1)/*.tcl) constraints/$(1)_func.sdc $$(filter build/%,$$(MACRO_LEFS_$(1)) $$(VIEW_LIBS_$(1))),$$(FLOW_VT) $$(REGIONS))
+	$$(call content_sum,$$@,build/$(1)/synth.v flow/lib/setup.tcl flow/lib/hooks.tcl $$(PNR_HOOKS) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl $$(wildcard flow/$(1)/*.tcl) constraints/$(1)_func.sdc $$(filter build/%,$$(MACRO_LEFS_$(1)) $$(VIEW_LIBS_$(1))),$$(FLOW_VT) $$(REGIONS))
 
 build/$(1)/floorplan.odb: build/$(1)/floorplan.sum
 	$$(flow_env_$(1)) FLOW_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1)) $$(VIEW_LIBS_$(1))" \
@@ -114,7 +114,7 @@ build/$(1)/floorplan.odb: build/$(1)/floorplan.sum
 floorplan-$(1): build/$(1)/floorplan.odb
 
 build/$(1)/place.sum: build/$(1)/floorplan.odb FORCE
-	$$(call content_sum,$$@,build/$(1)/floorplan.sum flow/lib/setup.tcl flow/lib/place.tcl flow/lib/stitch.tcl,$$(DENSITY_$(1)) $$(LAYOUT_DONT_USE))
+	$$(call content_sum,$$@,build/$(1)/floorplan.sum flow/lib/setup.tcl flow/lib/hooks.tcl $$(PNR_HOOKS) flow/lib/place.tcl flow/lib/stitch.tcl,$$(DENSITY_$(1)) $$(LAYOUT_DONT_USE))
 
 build/$(1)/place.odb: build/$(1)/place.sum
 	$$(flow_env_$(1)) FLOW_LIBS="$$(call corner_libs,SS) $$(MACRO_LIBS_$(1)) $$(VIEW_LIBS_$(1))" \

@@ -16,10 +16,9 @@ write_stage droute
 
 # TIMING REPAIR ON EXTRACTED WIRES
 # Sign-off's extraction read 4 ps more setup and up to 20% more slew than the router's on the
-# partition, so the repair keeps that much in hand.
-repair_routed_timing -setup_margin 5 -hold_margin 2 \
-  -design_args {-slew_margin 20 -cap_margin 20} \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+# partition, so the repair keeps that much in hand: 5 ps of setup, 2 ps of hold and 20% of the
+# slew and load limits, in one round.
+flow_routed_repair 5 2 20 0 0 $platform/rcx_patterns.rules
 write_stage route
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage route

@@ -17,8 +17,7 @@ check_placement
 
 # CHECKS
 # The router's own check and a trace of the wiring; sign-off repeats both on its own.
-set markers [detailed_route -check_only -output_drc $build/final_drc.rpt]
-set faults [check_wiring]
+lassign [flow_wiring_check $build/final_drc.rpt] markers faults
 puts "final: router markers $markers, wiring faults $faults"
 
 # OUTPUTS

@@ -1,3 +1,4 @@
+source flow/lib/hooks.tcl
 set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_BUILD)
 set platform $::env(PLATFORM_DIR)
