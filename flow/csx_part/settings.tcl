@@ -15,6 +15,14 @@ set cts_options {-buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP
 set route_bottom M2
 set route_top M6
 set route_adjustments {M2-M6 0.25}
+# The input port registers' hold is repaired with 6 ps in hand at the tree: with none, the routed
+# repair could add no delay ahead of the enable muxes of rin_data_q, and sign-off read hold at FF
+# 2.2 ps short on 49 of them.
+set cts_hold_margin 6
+# Free sites kept beside each input port register until the tree stage.
+set port_hold_room 8
+# The scan_in paths met hold in shift at sign-off without a margin of their own.
+set shift_scan_in_hold_margin 0
 
 # REPAIR
 set repair_wire_length 0

@@ -16,11 +16,19 @@ set cts_options {-buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP
 set route_bottom M2
 set route_top M7
 set route_adjustments {M2-M3 0.3 M4-M7 0.15}
+# No hold margin at the tree: a margin there left hold buffers on port paths that setup could not
+# pay for once routed.
+set cts_hold_margin 0
+# No sites are kept free beside the input port registers.
+set port_hold_room 0
+# Sign-off read hold in shift at FF 4.1 ps short from scan_in[3] to its first flop after routing,
+# where no repair sees that path.
+set shift_scan_in_hold_margin 10
 
 # REPAIR
 # The top's rows are mostly empty, so each repair may spend more cell area on a gain in slack: at
 # the default price the routed repair stopped 54 ps short with 660% of the cells' area still free.
-set_opt_config -area_per_period 20
+flow_repair_price 20
 set repair_wire_length 0
 
 # ECO

@@ -44,7 +44,7 @@ estimate_parasitics -placement
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -max_skew $cts_max_skew {*}$cts_options
+  {*}[flow_tree_options $cts_max_skew] {*}$cts_options
 
 # Leaf nets are those whose loads are all register clock pins.
 set leaves {}
@@ -103,9 +103,10 @@ report_clock_skew > $build/cts_built.skew.rpt
 
 # TIMING REPAIR
 # Hold is repaired without margin on estimated wires: a margin here left hold buffers on port
-# paths that setup could not pay for once routed. The routed stages keep 2 ps.
+# paths that setup could not pay for once routed, at the top. The routed stages keep 2 ps. The
+# level's settings may give a margin of their own (cts_hold_margin).
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -82,6 +82,7 @@ foreach clock [all_clocks] {
   }
 }
 set held {}
+set held_inputs {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getSigType] ne "SIGNAL"} {
@@ -97,6 +98,9 @@ foreach bterm [$block getBTerms] {
   set inward [expr {$y > ([$core_box yMin] + [$core_box yMax]) / 2 ? -1 : 1}]
   if {[hold_near $inst $x $y $inward]} {
     lappend held $inst
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend held_inputs $inst
+    }
     if {[$inst getGroup] ne "NULL"} {
       [$inst getGroup] removeInst $inst
     }
@@ -113,6 +117,16 @@ if {[file exists flow/$::level/guides.tcl]} {
 global_placement -timing_driven -density $::env(FLOW_DENSITY)
 foreach inst $held {
   $inst setPlacementStatus PLACED
+}
+# Input port registers keep free sites on their right through this session's legalization. Their
+# clocks come late at the core edge, so hold repair at the tree stage, where no padding is set,
+# puts a buffer ahead of many of them, and had found the rows there packed with their neighbours.
+if {$port_hold_room > 0} {
+  set padded {}
+  foreach inst $held_inputs {
+    lappend padded [sta::find_instance [$inst getName]]
+  }
+  set_placement_padding -instances $padded -right $port_hold_room
 }
 write_stage global_place
 report_stage global_place
