@@ -3,7 +3,9 @@
 # chains, by cutting the set in two across its longer side again and again, so that each group is
 # compact and the groups' sizes differ by one flop at most. At the top no group then spans a
 # partition. Within a group the flops of each clock tree come together, and each tree's flops follow
-# a snake over the group in bands of four rows. A lockup latch, clocked by the launching flop's
+# a snake over the group in bands of four rows. The smallest tree comes first and the largest, the
+# core clock's own, last, so that a chain ends in the domain of the clock that times its scan_out
+# port: a chain that ended on the APB clock's flops crossed into clk_core at its port. A lockup latch, clocked by the launching flop's
 # tree, stands wherever a chain passes from one tree to the next. Every chain ends in a lockup
 # latch: a partition's own from the RTL (u_scan_lockup), and at the top one added beside the
 # chain's last flop. The kit's scan flop drives QN only, so every flop inverts the shifted data.
@@ -62,7 +64,7 @@ proc snake_order {flops} {
     dict incr sizes [lindex $entry 0]
   }
   set ordered {}
-  foreach {root size} [lsort -stride 2 -index 1 -integer -decreasing $sizes] {
+  foreach {root size} [lsort -stride 2 -index 1 -integer -increasing $sizes] {
     set members [lsearch -all -inline -index 0 -exact $keyed $root]
     lappend ordered {*}[lsort -integer -index 1 [lsort -integer -index 2 $members]]
   }
@@ -123,8 +125,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr inversions
   }
 
-  # Chain end: the partition's lockup latch from the RTL, or at the top a new one beside the last
-  # flop, in place of the port's tie. The port then sees the chain change only on the falling edge.
+  # Chain end: the partition's lockup latch from the RTL, or at the top a new one at the scan_out
+  # pin, in place of the port's tie. The port then sees the chain change only on the falling edge.
+  # The latch stands at the pin, so the long wire from the chain's last flop has the whole shift
+  # cycle and the half cycle from the latch to the pin holds only a short one: placed beside the
+  # last flop, the latch missed the shift budget at scan_out by 250 ps in flat timing.
   set scan_out [$block findBTerm "scan_out\[[expr {$chain + $::scan_port_offset}]\]"]
   set end_latch [$block findInst "u_scan_lockup\[$chain\].u_cell"]
   if {$end_latch ne "NULL"} {
@@ -135,7 +140,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $scan_out disconnect
     set end_latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] scan_lockup_end_$chain]
     [$end_latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-    $end_latch setLocation {*}[$previous getLocation]
+    set pin_box [$scan_out getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    $end_latch setLocation $x $y
     $end_latch setPlacementStatus PLACED
     $scan_out connect [connect_new [$end_latch findITerm Q] scan_out_net_$chain]
     incr lockups
