@@ -111,6 +111,11 @@ from = ["u_top_bist.fail_q*"]
 reason = "BIST fail bits, stable once done is set and read through the synchronized done"
 
 [[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "the APB slave takes an access on PSEL in its setup phase and asserts PREADY only after the core's acknowledge has come through its synchronizer, always in the access phase, so PENABLE adds nothing; bits 12-15 and 28-30 are reserved in every register of the map and are ignored on a write"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches added with the scan chains: one at each chain end and one wherever a chain passes between the core tree and the APB clock mux's tree"
