@@ -115,7 +115,7 @@ def shorten(args):
 
 
 def report(args):
-    # A report of our own making, so that the fault does not wait on a sign-off run.
+    # A report made here, so that the fault does not wait on a sign-off run.
     figures = {} if args.value is None else {"ir_drop_pct": args.value}
     with open(args.target, "w") as target:
         json.dump({"name": args.source, "verdict": "PASS", "figures": figures}, target, indent=1)

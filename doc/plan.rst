@@ -20,7 +20,7 @@ test, the floorplan and every budget.
 Data flow
 ---------
 
-We follow one grouped tone in each direction.
+This section follows one grouped tone in each direction.
 
 * Compression. The channel estimator presents one 4x4 beamforming matrix V per
   tone on the west edge. The input stage keeps the tones of the programmed
@@ -211,7 +211,7 @@ Word lengths
 ------------
 
 The angle code step is pi/256, which is 128 LSB of the 16-bit binary angle, so
-half a code step is 64 LSB. We sized the datapath to keep the error of each
+half a code step is 64 LSB. The datapath is sized to keep the error of each
 operation far below that.
 
 * Angles of 16 bits leave 7 bits below the code step. Fourteen micro-rotations
@@ -223,7 +223,7 @@ operation far below that.
   whose magnitude is at most 1, which holds for a matrix with orthonormal
   columns.
 
-We checked these figures against exact arithmetic with the reference model's
+These figures were compared with exact arithmetic by the reference model's
 CORDIC functions. On random operands one VEC erred by at most 11.3 LSB of angle
 and one ROT by at most 14.8 LSB of value (2^-15 units). Over 2,000 whole
 compressions of random unitary matrices the angle error had a median of 1.4 LSB
@@ -552,7 +552,7 @@ Partition
 
 A partition of 62,000 cells is about 10,500 um2 of cells after synthesis (an
 estimate at about 0.17 um2 a cell). The kit grew cell area by 8 to 24% from the
-scan netlist to routing, so we size from the upper bound, about 13,000 um2.
+scan netlist to routing, so the plan sizes from the upper bound, about 13,000 um2.
 
 The six fakeram_256x128 (16.72 x 84 um each) stand in one row as three mirrored
 pairs (MY and R0), each pair facing a shared channel of 8 um kept free of cells.
@@ -617,14 +617,16 @@ bus and the broadcast), so both stay near or below half of the tracks.
 Power grid
 ----------
 
-Power comes from bumps at a 50 um pitch over the whole outline, 13 x 7 sites on
-the 670 x 335 um top, on M9 (vertical) and M8 (horizontal). The top's grid runs
+Power comes from bumps at a 50 um pitch over the whole outline, 14 x 7 sites on
+the 676 x 336 um top, VDD and VSS alternating like a checkerboard, on M9
+(vertical) and M8 (horizontal), each a mesh of 1.6 um straps at 6.4 um. The top's grid runs
 M9, M8 and M7 down to the partitions' M6 supply pins. Inside a partition the M1
 rails are fed by M5 and M6 straps, and M5 crosses the SRAMs' M4 supply pins. The
 SRAM row is the densest load: six SRAMs at 4 mW in 124.3 x 84 um are about
 2.3 W/mm2 at the workload, so the grid is denser over it. For sign-off each bump
-is a set of source points on the M9 straps under its pad (about 20 um), not a
-single point.
+is a set of source points, 2 um apart, on every M9 strap of its supply under its
+20 um pad, not a single point (flow/csx_top/bumps.py writes them from the final
+DEF).
 
 Budgets
 =======
@@ -720,7 +722,7 @@ Power and IR drop
 The limit is 3% static drop at 1.25 times the power of the sustained workload
 (compression and reconstruction at full rate and a precoder read every cycle).
 Static drop is linear in current, so this is 2.4% at the workload power. The
-levels' drops add, so we share it out: the top (bumps to partition pins) gets
+levels' drops add, so the budget is shared out: the top (bumps to partition pins) gets
 1.9% and the partition 0.5%. At 0.63 V these are 12.0 mV and 3.2 mV. For the IR
 analysis each 256x128 SRAM draws 4 mW and the 64x28 1 mW, each accessed every
 cycle. The SRAM power rests on the kit's typical-only fakeram_256x128 view, so
@@ -766,8 +768,8 @@ Cells, hold buffers and threshold voltages
 First synthesis
 ---------------
 
-We synthesized the partition at each L with the committed RTL at commit
-16a3d68 (run r01 in runs/), and chose the L that comes nearest to 62,000 cells.
+The partition was synthesized at each L with the committed RTL at commit
+16a3d68 (run r01 in runs/), and the L that comes nearest to 62,000 cells was chosen.
 Cell area includes the six SRAMs (8,426 um2).
 
 .. list-table:: First synthesis (SS, 709 ps)

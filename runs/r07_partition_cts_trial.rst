@@ -1,7 +1,7 @@
 r07: clock-tree trial on the partition
 ======================================
 
-We built a clock tree on the r04 placement (``make cts-csx_part``, commit
+A clock tree was built on the r04 placement (``make cts-csx_part``, commit
 27d9f2a) to see what the routing stage will face. The tree stage is not yet part
 of CI or of the runs table, and nothing here is judged by sign-off.
 
@@ -42,7 +42,7 @@ Hold repair found 508 endpoints and left some of them failing::
   -28.3 rd_index[8] -> u_store.rd_index_q[8]
 
 The repair tool reported that it could not fix them without giving back setup
-slack (RSZ-9487). These are input-port registers. The partition's input budgets
+slack. These are input-port registers. The partition's input budgets
 keep -min at 20 ps. Once the port registers' clock arrives, hold at an input
 register needs about 30 ps more than that minimum. A delay cell at each port then
 costs the same setup slack that the 149 ps inside the partition must cover.
