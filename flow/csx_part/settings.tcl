@@ -19,8 +19,11 @@ set route_adjustments {M2-M6 0.25}
 # repair could add no delay ahead of the enable muxes of rin_data_q, and sign-off read hold at FF
 # 2.2 ps short on 49 of them.
 set cts_hold_margin 6
-# Free sites kept beside each input port register until the tree stage.
+# Free sites kept beside each input port register until the tree stage, and the hold slack below
+# which the tree stage puts a buffer on the port's data: sign-off read up to 12 ps less at FF than
+# the tree stage's estimate at these registers.
 set port_hold_room 8
+set port_hold_floor 15
 # The scan_in paths met hold in shift at sign-off without a margin of their own.
 set shift_scan_in_hold_margin 0
 

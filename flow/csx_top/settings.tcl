@@ -19,8 +19,9 @@ set route_adjustments {M2-M3 0.3 M4-M7 0.15}
 # No hold margin at the tree: a margin there left hold buffers on port paths that setup could not
 # pay for once routed.
 set cts_hold_margin 0
-# No sites are kept free beside the input port registers.
+# No sites are kept free beside the input port registers, and their data gets no buffer of its own.
 set port_hold_room 0
+set port_hold_floor 0
 # Sign-off read hold in shift at FF 4.1 ps short from scan_in[3] to its first flop after routing,
 # where no repair sees that path.
 set shift_scan_in_hold_margin 10

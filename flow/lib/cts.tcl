@@ -107,6 +107,82 @@ report_clock_skew > $build/cts_built.skew.rpt
 # level's settings may give a margin of their own (cts_hold_margin).
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $cts_hold_margin
+
+# INPUT PORT HOLD
+# The repair puts hold delay at a register's D pin, behind the gate where the port's data and the
+# register's enable meet, so it costs the enable's setup: on the partition the routed repair
+# stopped short, and sign-off read hold at FF 2 ps short on 32 cin_data and rin_data registers
+# that the tree stage had estimated at +10 ps. Here the port's data alone gets a buffer, after the
+# port's input buffer, wherever its register keeps less than the level's floor of hold slack. The
+# buffer is SLVT: an RVT one took 34 ps at SS, and the same registers then missed setup by 14 ps.
+if {$port_hold_floor > 0} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] ne "SIGNAL" ||
+        [$bterm getName] in $clock_ports} {
+      continue
+    }
+    # Past the port's own buffer, to the one gate or register that takes the data.
+    set target $net
+    set register ""
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        break
+      }
+      if {[$master isSequential]} {
+        set register $inst
+        break
+      }
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output eq ""} {
+        break
+      }
+      if {$depth == 0 && [string match BUF* [$master getName]]} {
+        set target $output
+      }
+      set net $output
+    }
+    if {$register eq ""} {
+      continue
+    }
+    set d [get_pins -of_objects [sta::find_instance [$register getName]] -filter "name == D"]
+    if {[llength $d] != 1} {
+      continue
+    }
+    set slack [get_property $d slack_min]
+    if {$slack ne "" && $slack < $port_hold_floor} {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [sta::find_net [$target getName]] \
+        -buffer_name port_hold]
+      # The later setup repairs would take the buffer out again, as they did in a first trial.
+      set_dont_touch $buffer
+      incr added
+    }
+  }
+  puts "input port hold buffers: $added"
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
