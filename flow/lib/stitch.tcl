@@ -3,9 +3,11 @@
 # chains, by cutting the set in two across its longer side again and again, so that each group is
 # compact and the groups' sizes differ by one flop at most. At the top no group then spans a
 # partition. Within a group the flops of each clock tree come together, and each tree's flops follow
-# a snake over the group in bands of four rows. The smallest tree comes first and the largest, the
-# core clock's own, last, so that a chain ends in the domain of the clock that times its scan_out
-# port: a chain that ended on the APB clock's flops crossed into clk_core at its port. A lockup latch, clocked by the launching flop's
+# a snake over the group in bands of four rows. The largest tree, the core clock's own, both opens
+# and ends each chain, with the other trees between its halves, so that a chain starts and ends in
+# the domain of the clock that times its scan_in and scan_out ports: a chain that ended on the APB
+# clock's flops crossed into clk_core at scan_out, and one that began on them had a crossing from
+# scan_in with no bound (sign-off's crossings and constrained checks). A lockup latch, clocked by the launching flop's
 # tree, stands wherever a chain passes from one tree to the next. Every chain ends in a lockup
 # latch: a partition's own from the RTL (u_scan_lockup), and at the top one added beside the
 # chain's last flop. The kit's scan flop drives QN only, so every flop inverts the shifted data.
@@ -63,11 +65,23 @@ proc snake_order {flops} {
   foreach entry $keyed {
     dict incr sizes [lindex $entry 0]
   }
-  set ordered {}
-  foreach {root size} [lsort -stride 2 -index 1 -integer -increasing $sizes] {
+  set trees {}
+  foreach {root size} [lsort -stride 2 -index 1 -integer -decreasing $sizes] {
     set members [lsearch -all -inline -index 0 -exact $keyed $root]
-    lappend ordered {*}[lsort -integer -index 1 [lsort -integer -index 2 $members]]
+    lappend trees [lsort -integer -index 1 [lsort -integer -index 2 $members]]
   }
+  # The largest tree's snake is cut in two: its first half opens the chain and its second half
+  # ends it, with the other trees' flops between them.
+  set largest [lindex $trees 0]
+  set half [expr {[llength $largest] / 2}]
+  if {[llength $trees] == 1} {
+    return $largest
+  }
+  set ordered [lrange $largest 0 [expr {$half - 1}]]
+  foreach members [lreverse [lrange $trees 1 end]] {
+    lappend ordered {*}$members
+  }
+  lappend ordered {*}[lrange $largest $half end]
   return $ordered
 }
 
