@@ -15,14 +15,22 @@ Run names in the last column are the runs of the top-level testbench. The
 schedule check is the one in the schedule generator. The sign-off checks and the
 project's own scripts are named as they appear in the flow.
 
-At commit 1218cee the testbench runs, the schedule check, the placed timing of
-both levels in func and bist, the SLVT counts at placement and the early
-sign-off checks of the constraints have been run and pass. The rest of the
-last column names runs of later stages that have not been made yet: the clock
-tree and hold-buffer scripts, sign-off timing at FF and in shift, ir, the skew
-script, the scan shift simulation, the global-route congestion of the south
-strip and the utilization of the routed partition. Until then those rows are
-fixed in the plan and RTL but not shown by a run.
+At the final runs of r09 (runs/r09_whole_signoff.rst) every row's last column
+has been run on the routed layouts of both levels: the testbench runs and the
+schedule check; the whole sign-off run of each level, in func, shift and bist at
+SS, TT and FF (timing, clocks, ir, crossings and the rest); the project's skew,
+hold-buffer, SLVT, utilization, channel, scan-balance and flat-timing scripts;
+the scan shift simulation, the four-state reset run and the read-latency and
+March C- runs on the final netlists; and the global route of the top, whose
+global router ended 12 tracks over capacity, with 41 gcell edges of the
+south strip (and 115 of the north strip) at most 2 tracks over, all cleared by
+the detailed router (0 markers). The partition's run passed
+(SIGNOFF PASS). The top's run failed setup at SS on the pc_ input paths by
+9.1 ps (func) and 7.0 ps (bist). That touches DR-13: port budgets count from
+the mean clock arrival, so insertion cancels, but the 5% derates on about
+480 ps of top insertion do not, and a port register clocked 24 ps before the
+mean at SS loses that too. DR-13's fix holds (the clocks check passes); the
+misses stand in signoff/pending.
 
 .. list-table::
    :header-rows: 1

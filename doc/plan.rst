@@ -811,3 +811,14 @@ L = 3 is the nearest, 5% over the plan, so each partition admits one tone every
 number of tones in flight, TONE_LAT / P, which is 11 at L = 3 and 27 at L = 8.
 The top came out 23% over its 25,000 cells, mostly in the input stage and the
 packer's tone queues.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 4edd4c3 (rtl/ and the schedule package it
+generates). The whole sign-off runs of both levels (run r09 in runs/) called for
+no RTL change: every miss they found was mended in the flow, the constraints or
+the sign-off configuration. From the freeze on, a change to rtl/ needs a reason
+from a report, a review finding or a failing test, named in its commit message,
+and is run again through the whole sign-off of both levels. The testbench,
+models and checks may still grow.

@@ -2,10 +2,12 @@ Runs
 ====
 
 Every run is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 21 ps of
-setup uncertainty, on an ideal clock before the clock tree. WNS and TNS are for
-the func mode unless the row says otherwise; hold is the worst hold slack at SS.
-No run has reached global routing yet, so overflow and router DRC counts are
-not measured.
+setup uncertainty. Up to r06 the figures are at placement, on an ideal clock;
+from r07 on they are after the clock tree, and from r08 on after detailed
+routing, by the router's own extraction unless the row says sign-off. WNS and
+TNS are for the func mode unless the row says otherwise; hold is the worst hold
+slack at SS (FF where given). Overflow is the global router's count of tracks
+over capacity at its end, DRC the detailed router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +102,85 @@ not measured.
      - not run
      - not run
      - 148,178
+   * - r07
+     - 27d9f2a
+     - csx_part
+     - clock tree, trial
+     - -0.1
+     - -0.0001
+     - -32.2
+     - not run
+     - not run
+     - see r07
+   * - r08
+     - 6a59239
+     - csx_part
+     - detailed routing
+     - 0.0
+     - 0.0
+     - +8.1 (FF +2.7)
+     - not recorded
+     - 0
+     - see r08
+   * - r08
+     - 5d6ab89
+     - csx_top
+     - detailed routing
+     - -13.8
+     - -1.6
+     - see r08
+     - not recorded
+     - 0
+     - see r08
+   * - r09
+     - d12537a
+     - csx_part
+     - GDS, whole sign-off
+     - 0.0 (sign-off hold FF -2.2)
+     - 0.0
+     - +2.3 (FF +0.3)
+     - not recorded
+     - 0
+     - 20,339
+   * - r09
+     - d12537a
+     - csx_top
+     - GDS, whole sign-off
+     - 0.0
+     - 0.0
+     - +13.8 (FF +4.0)
+     - not recorded
+     - 0
+     - 148,736
+   * - r09
+     - 92ab679
+     - csx_part
+     - GDS, whole sign-off
+     - -1.7 (sign-off +3.6)
+     - -0.008
+     - +13.5 (FF +1.5)
+     - 4
+     - 0
+     - 20,453
+   * - r09
+     - 9816fab
+     - csx_top
+     - GDS, whole sign-off
+     - -0.2 (sign-off -9.1)
+     - -0.0002
+     - +19.6 (FF +1.3)
+     - 12
+     - 0
+     - 148,830
 
 Area is the design area of the placed level (cells and macros; the top counts
 the partitions as macros). A WNS of 0.0 means that no endpoint fails.
+
+runs/signoff.csv holds the figures of the final whole sign-off runs of both
+levels (r09); `signoff run signoff/NAME.toml --record` writes it.
+
+Records: r01 first synthesis, r02 first placement, r03 scan and repair, r05 the
+top's placed timing (r05 and r06), r07 a clock-tree trial on the partition,
+r08 the first routed pass, r09 the whole sign-off of both levels. The pictures
+runs/csx_part_final.png and runs/csx_top_final.png show the routed levels of r09
+(`make pictures`).

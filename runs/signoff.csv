@@ -1,0 +1,30 @@
+name,figure,value
+csx_part,bench_read_latency,6
+csx_part,bench_slots_per_tone,72
+csx_part,cell_area_um2,11943.6
+csx_part,core_area_um2,33173.1
+csx_part,die_area_um2,33591
+csx_part,excepted_endpoints,48
+csx_part,exceptions,10
+csx_part,hold_slack_ns,0.004169
+csx_part,period_ns,0.709
+csx_part,power_mw,91.1825
+csx_part,setup_slack_ns,0.003551
+csx_part,synth_cells,66723
+csx_part,timed_endpoints,120409
+csx_part,wire_length_um,589052
+csx_top,bench_read_latency,6
+csx_top,bench_slots_per_tone,72
+csx_top,cell_area_um2,8484.99
+csx_top,core_area_um2,223056
+csx_top,die_area_um2,227411
+csx_top,excepted_endpoints,830
+csx_top,exceptions,50
+csx_top,hold_slack_ns,0.005037
+csx_top,max_delays_ns,10.709
+csx_top,period_ns,0.709
+csx_top,power_mw,429.47
+csx_top,setup_slack_ns,-0.009098
+csx_top,synth_cells,32828
+csx_top,timed_endpoints,87925
+csx_top,wire_length_um,1.34709e+06

@@ -9,59 +9,99 @@ rebuilds the peers' reports into 4x4 matrices with CORDIC rotations, and keeps
 four copies of a hardened partition (`csx_part`, L = 3 rotators each) and a top
 (`csx_top`) with 29 SRAMs in all.
 
-![Placed top level](runs/csx_top_place.png)
+![Routed top level](runs/csx_top_final.png)
 
-The block is **not signed off**. This revision reaches placement at both levels;
-clock trees, routing, GDS and the whole sign-off run are open (see below).
+The block is **not signed off**. Both levels are routed to GDS at full size and
+have been through a whole `signoff run` in every mode (func, shift, bist) at
+every corner. The partition is signed off (SIGNOFF PASS). The top is not: its run passed 26 checks and failed three (setup on the pc_ input paths by up to 9.1 ps, port-register skew at FF by 1.3 ps, and IR drop at 3.0% against its 1.9% share), so the block is not signed off. Every open item stands in
+[signoff/pending](signoff/pending) with its figure, and below.
+
+The RTL is frozen at commit 4edd4c3 (doc/plan.rst, "RTL freeze"): from then on
+an RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 ## Targets and measured results
 
-Figures at placement are on an ideal clock, before the clock tree. Runs are
-recorded in [runs/runs.rst](runs/runs.rst).
+Runs are recorded in [runs/runs.rst](runs/runs.rst); r09
+([runs/r09_whole_signoff.rst](runs/r09_whole_signoff.rst)) holds the final
+runs, their report excerpts and the changes that led to them. "Sign-off" below
+is the `signoff run` of the level; "flow" is the layout flow's own report.
 
 | Target | Specification | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS, func | 709 ps, within 5% at placement (WNS at least -35 ps) | partition 0.0 ps, top -12.2 ps | r04 bc07474, r06 1218cee | met at both levels |
-| Setup at SS, bist | as func | partition 0.0 ps, top -12.2 ps | r04 bc07474, r06 1218cee | as func |
-| Hold at SS, placement | 8 ps uncertainty | partition +30.0 ps, top +21.0 ps | r04, r06 1218cee | met on an ideal clock; FF not run |
-| SLVT share of cells | under 35% | partition 11.7%, top 16.0% | r04, r06 1218cee | met at placement |
-| Partition utilization | 64% | 58.2% placed | r04 | met at placement, routing growth to come |
-| Channels between partitions | at most 12 um, free of cells | 10.0 um, no cells | r06 1218cee | met |
-| Top outline | 2:1, partitions in a row | 676.0 x 336.4 um (2.009) | r06 1218cee | met |
-| Cells | 62,000 a partition, 25,000 top | 66,729 (L = 3) and 33,011 at synthesis | bc07474 (r01: 65,333), 1218cee | over the plan, see doc/plan.rst |
-| Throughput | slots_per_tone at most 72 | 72 | testbench workload, 36e108c | met in RTL |
-| Read latency | at most 7 cycles from pc_req_valid | 6 (workload), 7 (hammer) | testbench, 36e108c | met in RTL, routed netlist not simulated |
-| Scan chains | 24 a partition, 16 top, within 2% | 16,624 and 11,125 scan flops placed, chains not stitched | r04, r06 1218cee | open |
-| Skew | 60 ps partition, 120 ps hierarchy | not measured (no clock tree) | | open |
-| Hold buffers | under 7% of cell area | not measured | | open |
-| Static IR drop | 3% at 1.25 times the workload power | not measured | | open |
-| Port budgets | pc_ 461 ps, ch_ 319 ps, tx_/rx_ 355 ps, APB 4 ns, TAP 8 ns | in the SDC; early sign-off passes | r06 1218cee | constraints met, routed slack not run |
-| Testbench | BENCH PASS on every run | 11 top runs and 12 partition runs pass | signoff --only design,bench, 5a37957 | met |
-| Mutants | 85% of 30, 70% of 20 control | partition 86.7% and passes (with its own bench), top 90% and 85% | signoff --only bench,mutants, 5a37957 | met; the partition's own-bench share alone (70%, 65%) is below the release bar |
-| Sign-off | SIGNOFF PASS at both levels | whole run not made | | open |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS: 27 checks passed, none open | r09, 92ab679 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; slack, clocks and ir failed, each listed in signoff/pending | r09, 9816fab | open: slack, clocks, ir (signoff/pending) |
+| Setup at SS, every mode | 709 ps | partition +3.6 ps; top -9.1 ps func, -7.0 ps bist (pc_ input paths), shift met | r09 sign-off | partition met, top open |
+| Hold at SS, TT and FF, every mode | 0 or more | partition +4.2 ps (FF); top +5.0 ps (FF, every mode) | r09 sign-off | met |
+| Flat timing across the hierarchy | every mode at SS and FF | setup 0.0 ps (func, bist SS), hold +0.5 ps (shift FF) worst; met in all six | r09, check-flat, 9816fab | met |
+| Skew | 60 ps in a partition, 120 ps across the hierarchy | 20.1 ps, 46.1 ps (flat, SS); sign-off clock_skew 24.0 ps in the partition | r09, check-skew | met |
+| Port registers of one interface | within 5% of the period (35.45 ps) of their mean | partition 15.8 ps; top 36.7 ps at FF (u_input.pin_tone, 22 of 1,078) | r09 sign-off clocks | partition met, top open |
+| Static IR drop | 3% for both levels at 1.25 times the workload power; shares 1.9% top, 0.5% partition | partition 0.32%; top 3.01% VDD, 2.92% VSS (each partition's 145 mA at one node; 1.97% elsewhere) | r09 sign-off ir, check-ir | partition met, top open |
+| Hold buffers | under 7% of cell area | partition 0.48%, top 4.81% | r09, check-hold | met |
+| SLVT share of cells | under 35% | partition 12.9%, top 22.9% | r09, check-slvt | met |
+| Partition utilization | 64% | 55.2% of the rows (sign-off 61.7% of the core) | r09, check-utilization | met |
+| Channels between partitions | at most 12 um, free of cells | 9.99 um, no rows, no cells | r09, check-channels | met |
+| Top outline | 2:1, partitions in a row | 675.97 x 336.42 um (2.009), die_area_um2 227,411 | doc/plan.rst, b60691e | met |
+| Scan chains | 24 a partition, 16 top, within 2%, lockups at ends and tree changes | 24 x 692-693, 16 x 697-698 (0.14%), 18 lockups added at the top | r09, check-scan | met |
+| Scan shift simulation | every chain of each final netlist, in and out | 24 and 112 chains, 0 mismatches; a cut chain fails | r09, scan-sim | met |
+| Four-state reset (R5) | no control output unknown after reset | passes on RTL and netlist, three reset orders | r09, reset-xcheck | met |
+| Read latency | at most 7 cycles from the first cycle of pc_req_valid | 7 on the routed netlist (1,828 reads); 6 in the workload | r09, read-latency; sign-off bench | met |
+| March C- under TAP control | all 29 SRAMs pass on the final netlists | BISTSTAT done, no fail bit | r09, march-tap | met |
+| Equivalence | each level's last netlist equal to its RTL, in CI | both proved (27 s, 23 s); a changed gate is found | r09, make equiv | met |
+| Router DRC, overflow | none | 0 markers at both levels; global route ended with 4 (partition) and 12 (top) tracks over; the congestion report holds 41 gcell edges of the top's south strip and 115 of the north strip, at most 2 tracks over | r09 | met after detailed routing |
+| Coverage | 90% of lines and branches | partition 100% / 100%, top 100% / 100% (exclusions with reasons in signoff/) | r09 sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 90.0%; top 90.0% and 85.0% | r09 sign-off mutants | met |
+| Throughput | slots_per_tone at most 72 | 72 | sign-off bench | met |
+| Power at the workload | | partition 91.2 mW | r09 sign-off power | measured |
+| Cells | 62,000 a partition, 25,000 top | partition 66,503 logic (75,962 placed); top 32,810 logic (53,608 placed) | r09 sign-off | over the plan, see doc/plan.rst |
 
 ## Open items
 
-- Clock trees, routing, GDS, the partition's final views and a whole
-  `signoff run` at each level are not done, so skew, hold buffers, IR drop,
-  router DRC and the routed read latency are not measured.
-- Scan flops are swapped in at placement, but the chains are not stitched and
-  no lockup latch is connected yet, so chain balance and the scan shift
-  simulation are open.
-- The partition passes its mutant check only with its own extra bench, which
-  does not count at a release: the top-level bench alone catches 70% and 65%.
-- The top's placed slack (-12.2 ps) is a good placement rather than a robust
-  margin: variants of the last RTL change placed between -113 and -283 ps
-  (runs/r05_top_timing.rst).
-- The partition is 5% and the top 32% over their planned cell counts
-  (doc/plan.rst, "First synthesis").
+Each row of [signoff/pending](signoff/pending) is an open item of sign-off:
+
+- **Top setup at SS on the pc_ input paths**: -9.1 ps (func, pc_req_valid to
+  u_readport.request_valid_q, 10 endpoints) and -7.0 ps (bist). The paths carry
+  about 90 ps of hold buffers that hold at FF needs, since their registers are
+  clocked 24 ps before the mean arrival at SS and after it at FF, and the 5%
+  derates on about 480 ps of top clock insertion cost a further 48 ps. The
+  flow's own timing read -0.2 ps, so the routed repair did not see the miss.
+  A fix needs a tree that places these registers on the mean at both corners,
+  or less top insertion.
+- **Top port-register skew at FF**: 36.7 ps against 35.45 ps (u_input.pin_tone,
+  22 of 1,078 port registers); SS passes.
+- **Top IR drop**: 3.01% (VDD) and 2.92% (VSS) against the top's 1.9% share.
+  This run is the first in which the top's analysis took each partition's
+  91.2 mW from the partition's report; its report lists one supply node per
+  partition, where the drop peaks. Elsewhere the top reads at most 12.4 mV
+  (1.97%), at the directory SRAM, itself over the share. The sum of the two
+  levels against 3% at 1.25 times the workload power (`make check-ir`) fails
+  with it.
+
+Weaknesses that no check fails:
+
+- The layout flow's timing and sign-off's differ by up to 9 ps of setup and
+  13 ps of hold at the top's port registers at FF, and by 2 to 4 ps at the
+  partition's; the flow's margins cover the partition only.
+- The top's placed and routed slack moves by tens of ps with small changes of
+  the partition's views or of the scan stitching (runs/r09_whole_signoff.rst,
+  the trials); the pc_ and tx_tready input paths are always the worst.
+- Flat timing meets only after the tree changes of r09 brought the partitions'
+  registers within 12 ps of the top's; it counts the ports' budgets from the
+  mean of all 77,618 sinks, the top's sign-off from the top's 11,098.
+- The equivalence proofs, the scan shift and the gate-level simulations ran on
+  zero-delay netlists; none of them found the SRAM clock on the TCK tree that
+  flat timing found in r08. The top proof was once undecided on an earlier
+  netlist (tools/README.rst).
+- The SLVT cells' simulation models are the RVT models renamed.
+- The partition passes its mutant bar with its own extra bench; the top-level
+  bench alone catches less, which does not count at a release.
 - The Ng = 16 tone sets used by the testbench were typed in from the rule of
   the 802.11ax feedback tone tables; the table itself was not at hand to
   compare against.
-- RTL assertions fire in a simulation that starts from random register values
-  before reset has acted; sign-off's own simulations start from reset.
 - The March C- engines use all-0 and all-1 words, so coupling faults between
   the bits of one word are not covered.
+- tx_tready drives the enables of the 128 output registers, as AXI-Stream asks
+  of a registered master; it is one of the worst setup paths at every top run.
 
 ## Building and testing
 
@@ -69,27 +109,36 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`make check` runs the model's tests and the sign-off function checks (lock,
-design and testbench) of both levels. `make ci` adds the mutants, the flow at
-full size through placement at both levels, the partition's abstract and
-views, the floorplan target check (and its failing case), and
-`signoff run --early` on each level's placed DEF. Each stage of the flow reruns
-only when the content of its inputs changes.
+`make ci` runs two halves side by side. The function half (`ci-function`) runs
+the model's tests, the sign-off function checks (lock, design, testbench) of
+both levels, the mutants and coverage, and the carry and edge runs with their
+failing cases. The layout half (`ci-layout`) runs the flow at full size from
+synthesis to GDS at both levels (`make layout`), then sign-off's constraint,
+SDC, exception, macro, grid, routing and slack checks on each routed level,
+the floorplan check, `signoff run --early` on each placed level, the
+equivalence proofs, the scan shift simulation, the gate-level checks (four-state
+reset, read latency, March C- under the TAP) and the project's own target checks
+with their failing cases. A check that fails passes CI only where
+signoff/pending lists it. Each stage of the flow reruns only when the content of
+its inputs changes. `make signoff` runs the layout, the whole `signoff run` of
+each level and all the project's own checks; it runs outside CI.
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each step.
-The flow keeps to OpenROAD's commands, and tools/ alone names the tools.
+The flow keeps to OpenROAD's commands; the layout tool's own commands stand in
+tools/ as step hooks, and tools/ alone names the tools.
 
 | Folder | Content |
 | --- | --- |
 | rtl/ | SystemVerilog RTL: common wrappers, the partition, the top, and the generated schedule package |
-| tb/ | the top-level testbench and the SRAM simulation models |
+| tb/ | the top-level testbench, the partition bench, the scan and gate-level benches and the SRAM simulation models |
 | model/ | the bit-exact reference model, the schedule generator and the vector generator |
-| tests/cases/ | generated test vectors |
+| tests/ | generated test vectors, and the scan and gate-level simulation makefiles |
 | constraints/ | SDC by level and mode (func, shift, bist) |
-| flow/ | the layout flow's Tcl library and the per-level floorplan, pin, macro and grid scripts |
+| flow/ | the layout flow's Tcl library and the per-level floorplan, pin, macro, grid, bump and settings scripts |
 | checks/ | the project's own checks of targets that sign-off does not measure |
-| signoff/ | sign-off configuration and the locked limits; a pending list is added for each miss that sign-off reports |
+| signoff/ | sign-off configuration, the locked limits, the generated bump points and the pending list |
+| tools/ | the tools' commands, the synthesis script, the layout tool's hooks and the equivalence jobs |
 | doc/ | plan (specification), interface, design review, integration notes |
-| runs/ | the table of runs, run records and layout pictures |
+| runs/ | the table of runs, run records, sign-off records and layout pictures |
