@@ -92,6 +92,10 @@ signoff-layout-%:
 own-check-%:
 	$(MAKE) -j 2 $* || { grep -q "^$* " signoff/pending && echo "$* fails and is listed in signoff/pending"; }
 
+# The skew check reads the flat sessions' figures, so it waits for the flat check rather than run
+# the same sessions beside it.
+own-check-check-skew: own-check-check-flat
+
 OWN_CHECKS = check-flat check-skew check-hold check-slvt check-scan check-utilization check-channels
 OWN_FAULTS = $(addsuffix -fault,$(OWN_CHECKS))
 

@@ -30,7 +30,8 @@ the detailed router (0 markers). The partition's run passed
 the mean clock arrival, so insertion cancels, but the 5% derates on about
 480 ps of top insertion do not, and a port register clocked 24 ps before the
 mean at SS loses that too. DR-13's fix holds (the clocks check passes); the
-misses stand in signoff/pending.
+misses stand in signoff/pending, with the project's flat timing, which misses
+the same paths by 15.1 ps.
 
 .. list-table::
    :header-rows: 1

@@ -111,9 +111,10 @@ Flat port timing.
   top's 11,098. The partitions' registers were clocked 41 ps after the top's
   (medians 500 and 459 ps at SS), so the top's port registers lost 41 ps on
   input setup and on output hold in flat timing. After the changes above the
-  offset fell to 12 ps (medians 489.5 and 477.6 ps), and flat timing of the
-  trial layout read func SS setup -2.4 ps (tx_tready to tx_data_q[14]) and
-  met the rest. A trial that estimated clock wires as M6 instead of M5 changed
+  offset fell to 12 ps (medians 489.5 and 477.6 ps) in a trial, whose flat
+  timing read func SS setup -2.4 ps (tx_tready to tx_data_q[14]) and met the
+  rest; in the final layout it is 7.6 ps, and flat timing misses by 15.1 ps on
+  the pc_ paths (below). A trial that estimated clock wires as M6 instead of M5 changed
   nothing: the tree builder prices the trunks by their routing layers.
 
 Further misses found on the way
@@ -175,8 +176,9 @@ workload power, against 3%, and fails.
 The top's ``make check-flat`` etc. below ran on this layout.
 
 The project's own checks on the same layouts (``make check-flat check-skew
-check-hold check-slvt check-scan check-utilization check-channels``) all
-passed:
+check-hold check-slvt check-scan check-utilization check-channels``, run again
+on the final top; the same figures came from CI's clean build) passed but for
+flat setup at SS:
 
 .. list-table::
    :header-rows: 1
@@ -185,28 +187,28 @@ passed:
      - Figure
      - Limit
    * - flat timing, func SS setup / FF hold
-     - 0.0 ps / +0.6 ps
+     - -15.1 ps (TNS -170.4 ps) / +3.0 ps
      - 0
    * - flat timing, shift SS setup / FF hold
-     - +230.5 ps / +0.5 ps
+     - +169.8 ps / +3.1 ps
      - 0
    * - flat timing, bist SS setup / FF hold
-     - 0.0 ps / +0.6 ps
+     - -13.2 ps (TNS -151.6 ps) / +3.0 ps
      - 0
    * - skew inside a partition (SS / FF)
      - 20.1 / 18.6 ps
      - 60 ps
    * - skew across the hierarchy (SS / FF)
-     - 46.1 / 37.9 ps
+     - 50.2 / 53.6 ps
      - 120 ps
-   * - insertion delay, flat (SS)
-     - 456.1 to 502.2 ps, mean 474.8
+   * - insertion delay, flat (SS / FF)
+     - 440.6 to 490.8 ps, mean 468.9 / 294.5 to 348.1 ps, mean 320.7
      -
    * - hold-buffer area (partition / top)
-     - 0.48% / 4.81%
+     - 0.48% / 6.26%
      - 7%
    * - SLVT share of cells (partition / top)
-     - 12.9% / 22.9%
+     - 12.9% / 24.0%
      - 35%
    * - scan chain balance (partition / top)
      - 0.14% / 0.14% (24 chains of 692-693, 16 of 697-698)
@@ -218,10 +220,14 @@ passed:
      - 9.99 um, no rows, no cells
      - 12 um
 
-Flat timing reads the ports' budgets against the mean of all 77,618 sinks;
-after the tree changes above it met in every mode at both corners, where the
-top's own sign-off, counting from the top's 11,098 registers, missed setup on
-the pc_ input paths.
+The flat misses are the paths that the top's own sign-off missed:
+pc_req_valid to u_readport.request_valid_q (-15.1 ps) and pc_req_index to
+request_index_q. Flat timing counts the ports' budgets from the mean of all
+77,618 sinks, the top's sign-off from the top's 11,098 registers; in the final
+layout the partitions' registers are clocked 7.6 ps after the top's (medians
+469.9 and 462.3 ps at SS), which the flat figure adds to sign-off's miss. An
+earlier run of these checks on the layout of commit a3fbc52, before the last
+stitching change, had met in every mode (func SS 0.0 ps, FF hold +0.6 ps).
 
 Simulations and proofs on the final netlists (``make scan-sim gate-checks
 equiv``), each with its failing case seen to fail:

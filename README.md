@@ -33,12 +33,12 @@ is the `signoff run` of the level; "flow" is the layout flow's own report.
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; slack, clocks and ir failed, each listed in signoff/pending | r09, 9816fab | open: slack, clocks, ir (signoff/pending) |
 | Setup at SS, every mode | 709 ps | partition +3.6 ps; top -9.1 ps func, -7.0 ps bist (pc_ input paths), shift met | r09 sign-off | partition met, top open |
 | Hold at SS, TT and FF, every mode | 0 or more | partition +4.2 ps (FF); top +5.0 ps (FF, every mode) | r09 sign-off | met |
-| Flat timing across the hierarchy | every mode at SS and FF | setup 0.0 ps (func, bist SS), hold +0.5 ps (shift FF) worst; met in all six | r09, check-flat, 9816fab | met |
-| Skew | 60 ps in a partition, 120 ps across the hierarchy | 20.1 ps, 46.1 ps (flat, SS); sign-off clock_skew 24.0 ps in the partition | r09, check-skew | met |
+| Flat timing across the hierarchy | every mode at SS and FF | setup -15.1 ps func SS, -13.2 ps bist SS (the pc_ paths); shift met; hold +3.0 ps at FF | r09, check-flat, 9816fab | open (signoff/pending) |
+| Skew and insertion delay | 60 ps in a partition, 120 ps across the hierarchy | 20.1 ps, 50.2 ps at SS (18.6, 53.6 at FF); insertion 440.6 to 490.8 ps at SS, flat | r09, check-skew, 9816fab | met |
 | Port registers of one interface | within 5% of the period (35.45 ps) of their mean | partition 15.8 ps; top 36.7 ps at FF (u_input.pin_tone, 22 of 1,078) | r09 sign-off clocks | partition met, top open |
 | Static IR drop | 3% for both levels at 1.25 times the workload power; shares 1.9% top, 0.5% partition | partition 0.32%; top 3.01% VDD, 2.92% VSS (each partition's 145 mA at one node; 1.97% elsewhere) | r09 sign-off ir, check-ir | partition met, top open |
-| Hold buffers | under 7% of cell area | partition 0.48%, top 4.81% | r09, check-hold | met |
-| SLVT share of cells | under 35% | partition 12.9%, top 22.9% | r09, check-slvt | met |
+| Hold buffers | under 7% of cell area | partition 0.48%, top 6.26% | r09, check-hold, 9816fab | met |
+| SLVT share of cells | under 35% | partition 12.9%, top 24.0% | r09, check-slvt, 9816fab | met |
 | Partition utilization | 64% | 55.2% of the rows (sign-off 61.7% of the core) | r09, check-utilization | met |
 | Channels between partitions | at most 12 um, free of cells | 9.99 um, no rows, no cells | r09, check-channels | met |
 | Top outline | 2:1, partitions in a row | 675.97 x 336.42 um (2.009), die_area_um2 227,411 | doc/plan.rst, b60691e | met |
@@ -76,6 +76,10 @@ Each row of [signoff/pending](signoff/pending) is an open item of sign-off:
   (1.97%), at the directory SRAM, itself over the share. The sum of the two
   levels against 3% at 1.25 times the workload power (`make check-ir`) fails
   with it.
+- **Flat timing** misses setup at SS on the same pc_ paths, by 15.1 ps (func)
+  and 13.2 ps (bist): it counts the ports' budgets from the mean of all 77,618
+  sinks, where the partitions' registers sit 7.6 ps after the top's, and the
+  top's sign-off from the top's 11,098.
 
 Weaknesses that no check fails:
 
@@ -85,9 +89,6 @@ Weaknesses that no check fails:
 - The top's placed and routed slack moves by tens of ps with small changes of
   the partition's views or of the scan stitching (runs/r09_whole_signoff.rst,
   the trials); the pc_ and tx_tready input paths are always the worst.
-- Flat timing meets only after the tree changes of r09 brought the partitions'
-  registers within 12 ps of the top's; it counts the ports' budgets from the
-  mean of all 77,618 sinks, the top's sign-off from the top's 11,098.
 - The equivalence proofs, the scan shift and the gate-level simulations ran on
   zero-delay netlists; none of them found the SRAM clock on the TCK tree that
   flat timing found in r08. The top proof was once undecided on an earlier
