@@ -53,6 +53,7 @@ is the `signoff run` of the level; "flow" is the layout flow's own report.
 | Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 90.0%; top 90.0% and 85.0% | r09 sign-off mutants | met |
 | Throughput | slots_per_tone at most 72 | 72 | sign-off bench | met |
 | Power at the workload | | partition 91.2 mW | r09 sign-off power | measured |
+| CI | the flow through detailed routing at every level, eqcheck, coverage; aim 30 min, at most 180 | 58.5 min from a clean checkout | 721e361 | within the limit, over the aim |
 | Cells | 62,000 a partition, 25,000 top | partition 66,503 logic (75,962 placed); top 32,810 logic (53,608 placed) | r09 sign-off | over the plan, see doc/plan.rst |
 
 ## Open items
@@ -110,7 +111,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`make ci` runs two halves side by side. The function half (`ci-function`) runs
+`make ci` runs two halves side by side. A clean run at commit 721e361 took
+58.5 minutes on this machine, with a second CI run beside it (52 minutes for
+that one); the aim is 30 minutes and the limit 180. The function half (`ci-function`) runs
 the model's tests, the sign-off function checks (lock, design, testbench) of
 both levels, the mutants and coverage, and the carry and edge runs with their
 failing cases. The layout half (`ci-layout`) runs the flow at full size from
