@@ -73,7 +73,7 @@ define content_sum
 endef
 
 # Scripts that a stage's script sources, beside the common ones.
-STAGE_SOURCES_cts = flow/lib/trunk.tcl flow/lib/trunk_match.tcl flow/lib/ports.tcl
+STAGE_SOURCES_cts = flow/lib/trunk.tcl flow/lib/trunk_match.tcl flow/lib/ports.tcl flow/lib/block_clock.tcl
 STAGE_SOURCES_eco = flow/lib/ports.tcl
 
 # One layout stage: LEVEL, STAGE, PREVIOUS STAGE, SCRIPT, MODE.

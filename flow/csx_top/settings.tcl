@@ -36,8 +36,11 @@ set cts_hold_margin 0
 set port_hold_room 0
 set port_hold_floor 0
 # Sign-off read hold in shift at FF 4.1 ps short from scan_in[3] to its first flop after routing,
-# where no repair sees that path.
-set shift_scan_in_hold_margin 10
+# where no repair sees that path; with a margin of 10 ps, 0.4 ps short from scan_in[1] (trial t1
+# of r12), so the flow and sign-off read these paths more than 10 ps apart.
+set shift_scan_in_hold_margin 15
+# The leaves that take an SRAM's clock pin get the next larger buffer (flow/lib/cts.tcl).
+set sram_leaf_upsize 1
 
 # REPAIR
 # The top's rows are mostly empty, so each repair may spend more cell area on a gain in slack: at
@@ -68,3 +71,13 @@ set static_case_pins {u_sync_test_mode.stage2_q*/QN 1}
 # trial), so it hangs two tree levels above that leaf, about 60 ps early at SS, inside the 120 ps
 # that the hierarchy's skew allows (the registers alone span about 40 ps).
 set sram_clock_lead {u_directory.u_dir_sram.u_macro 2}
+# The partitions' registers stood 31 ps after the top's own at SS once routed (r11, flat timing:
+# 352 against 321.0 ps), which flat timing's port budgets, counted from the mean of all sinks,
+# could not pay for on the pc_ inputs. The register branches of the top's tree are delayed onto
+# the partitions' registers (flow/lib/block_clock.tcl). Routing put the top's registers 9 ps
+# further ahead than the tree stage had estimated (gap 22.2 ps at the tree, 31.3 ps routed, both
+# by the flow's timer), so the tree stage aims that much after the blocks.
+set block_clock_port clk_core
+set block_clock_view build/csx_part/csx_part_SS.clock
+set block_clock_cell BUFx4_ASAP7_75t_SL
+set block_clock_routing_shift -9

@@ -1,5 +1,6 @@
 source flow/lib/setup.tcl
 source flow/lib/ports.tcl
+source flow/lib/block_clock.tcl
 read_stage place
 set_dont_use $::env(FLOW_DONT_USE)
 set block [ord::get_db_block]
@@ -140,6 +141,24 @@ foreach {pin clock_net} $sram_clocks {
   }
   $pin connect $best
   puts "SRAM clock $name on [$best getName], $levels levels above the leaf, leaf driver [expr {$best_distance / 1000.0}] um away"
+  # The tree was built without the SRAM's clock pin, so a leaf that takes one may get the next
+  # larger buffer (sram_leaf_upsize): at the top a BUFx12f leaf of 64 registers and an SRAM read
+  # 80.4 ps of slew at SS once routed, over the tree's aim of 72, and sign-off 61.1 ps at TT
+  # against 60 (trial t1b of r12).
+  if {$levels == 0 && [info exists sram_leaf_upsize] && $sram_leaf_upsize} {
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+    set size [lsearch $sizes [[$driver getMaster] getName]]
+    if {$size >= 0 && $size < [llength $sizes] - 1} {
+      set larger [lindex $sizes [expr {$size + 1}]]
+      replace_cell [sta::find_instance [$driver getName]] $larger
+      puts "SRAM clock $name: leaf driver [$driver getName] now $larger"
+    }
+  }
 }
 
 # Port budgets count from the tree's mean arrival once it is built, so the constraints are read
@@ -153,6 +172,21 @@ if {$clock_trunk} {
 }
 report_stage cts_built
 report_clock_skew > $build/cts_built.skew.rpt
+
+# BLOCKS ON THE REGISTERS' MEAN
+# A level with hardened blocks may delay its own registers' branches onto the blocks' registers
+# (flow/lib/block_clock.tcl); the port budgets then count from the new mean, so the constraints
+# are read again.
+if {[info exists block_clock_view]} {
+  set stages [block_clock_balance $block $block_clock_port $block_clock_view $block_clock_cell \
+    $block_clock_routing_shift]
+  puts "block clock: $stages buffers on each register branch"
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  report_stage cts_balanced
+  report_clock_skew > $build/cts_balanced.skew.rpt
+}
 
 # TIMING REPAIR
 # Hold is repaired without margin on estimated wires: a margin here left hold buffers on port
