@@ -1,17 +1,22 @@
 # CORE GRID
 # The cell rails and the M5 and M6 straps follow the partitions' own grid. M7 runs over the
 # partitions and meets their M6 supply pins. M8 and M9 carry the bumps' current in a mesh of
-# 1.6 um straps at 6.4 um, a quarter of each layer for each supply: at 25 um, sign-off read 3.6%
-# (VDD) and 5.6% (VSS) of drop, most of it along the straps between a bump and the directory SRAM
-# and the north-east corner. The kit allows straps no wider than 2 um on M8 and M9. The cut
-# pitches keep pdngen's via arrays above M6 within the spacing rules of the kit.
+# straps at 6.4 um: at 25 um, sign-off read 3.6% (VDD) and 5.6% (VSS) of drop, most of it along
+# the straps between a bump and the directory SRAM and the north-east corner. With 1.6 um straps
+# on both (a quarter of each layer for each supply) the project's check at the partitions' pins
+# read 2.04% (VDD) and 1.99% (VSS) against the top's 1.9% (r11). M9, which only the bumps' feed
+# points touch, is now 2 um wide, the kit's widest, with the 1 um that its deck asks between
+# metal edges of 1 um or longer there. M8 stays as it was: its vias to M7 are in the signal
+# router's M7 capacity, and a wider M8 moved the placement and with it the tree builder's tree
+# (trials t2 and t4 of r12: registers at 480 to 510 ps at SS against 358). The cut pitches keep
+# pdngen's via arrays above M6 within the spacing rules of the kit.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 cell_rails core
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.8
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
