@@ -44,5 +44,10 @@ for index in top.called_cells():
 if missing:
     sys.exit("cells without a layout: " + " ".join(sorted(missing)))
 
-layout.write(args.out)
+# The file carries no dates, so that a layout built again gives the same bytes: sign-off pairs a
+# block's GDS with the run that checked it by content, and a partition streamed again with new
+# dates left the top's sign-off without the partition's power (0 W, r12).
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"{args.out}: {top.name} with {len(list(top.each_child_cell()))} cell kinds from {len(args.gds)} files")
