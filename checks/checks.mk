@@ -148,13 +148,18 @@ check-channels-fault: $(call check_def,csx_top)
 check-ir:
 	python3 checks/ir_drop.py $(SIGNOFF_REPORTS)
 
-# The check must fail on drops of 2.0% and 0.5% (3.1% at 1.25 times the power), and on a report
-# without the figure.
+# The check must fail on drops of 2.0% and 0.5% (3.1% at 1.25 times the power), on a report
+# without the figure, and on a top whose power leaves out its partitions'.
 check-ir-fault:
 	@mkdir -p $(CHECKS_OUT)/fault
-	python3 checks/doctor.py report --value 2.0 csx_part $(CHECKS_OUT)/fault/ir_part.json
-	python3 checks/doctor.py report --value 0.5 csx_top $(CHECKS_OUT)/fault/ir_top.json
+	python3 checks/doctor.py report --value 2.0 --power 92.5 csx_part $(CHECKS_OUT)/fault/ir_part.json
+	python3 checks/doctor.py report --value 0.5 --power 434.0 csx_top $(CHECKS_OUT)/fault/ir_top.json
+	python3 checks/doctor.py report --value 0.3 --power 92.5 csx_part $(CHECKS_OUT)/fault/ir_part_low.json
+	python3 checks/doctor.py report --value 1.3 --power 63.8 csx_top $(CHECKS_OUT)/fault/ir_top_alone.json
 	python3 checks/doctor.py report csx_part $(CHECKS_OUT)/fault/ir_missing.json
+	if python3 checks/ir_drop.py $(CHECKS_OUT)/fault/ir_part_low.json $(CHECKS_OUT)/fault/ir_top_alone.json > $(CHECKS_OUT)/fault/ir_alone.log; then \
+	  echo "IR check passed a top without its partitions' power"; exit 1; fi
+	grep "^FAIL csx_top's run counts 63.80 mW" $(CHECKS_OUT)/fault/ir_alone.log
 	if python3 checks/ir_drop.py $(CHECKS_OUT)/fault/ir_part.json $(CHECKS_OUT)/fault/ir_top.json > $(CHECKS_OUT)/fault/ir_high.log; then \
 	  echo "IR check passed a drop of 3.1%"; exit 1; fi
 	grep "^FAIL ir_drop_pct_sum" $(CHECKS_OUT)/fault/ir_high.log
@@ -170,11 +175,18 @@ ir_pins_session = python3 checks/ir_pins.py $(1) --lef $(PART_LEF) --part-report
 check-ir-pins:
 	$(call ir_pins_session,$(SIGNOFF_TOP_IR))
 
-# The check must fail when u_part0's node lies 10 mV lower, and on a folder without the solver's files.
+# The check must fail when u_part0's node lies 10 mV lower, on a folder without the solver's files,
+# and when the solver was given no power for u_part0.
 IR_PINS_FAULT = $(CHECKS_OUT)/fault/ir_pins
 check-ir-pins-fault:
-	@rm -rf $(IR_PINS_FAULT) $(IR_PINS_FAULT)_empty
-	@mkdir -p $(IR_PINS_FAULT) $(IR_PINS_FAULT)_empty
+	@rm -rf $(IR_PINS_FAULT) $(IR_PINS_FAULT)_empty $(IR_PINS_FAULT)_unpowered
+	@mkdir -p $(IR_PINS_FAULT) $(IR_PINS_FAULT)_empty $(IR_PINS_FAULT)_unpowered
+	for name in VDD.current.csv VDD.voltage.csv VDD.log VSS.current.csv VSS.voltage.csv VSS.log VSS.tcl; do \
+	  ln -s $(abspath $(SIGNOFF_TOP_IR))/$$name $(IR_PINS_FAULT)_unpowered/$$name || exit 1; done
+	sed 's/"u_part0" "[^"]*"/"u_part0" "0.0"/' $(SIGNOFF_TOP_IR)/VDD.tcl > $(IR_PINS_FAULT)_unpowered/VDD.tcl
+	if $(call ir_pins_session,$(IR_PINS_FAULT)_unpowered) --def $(SIGNOFF_TOP_IR)/../layout/final.def > $(IR_PINS_FAULT)_unpowered.log; then \
+	  echo "IR pin check passed a solver run without u_part0's power"; exit 1; fi
+	grep "^FAIL the VDD solver gave u_part0 0.00 mW" $(IR_PINS_FAULT)_unpowered.log
 	for name in VDD.current.csv VDD.log VDD.tcl VSS.current.csv VSS.voltage.csv VSS.log VSS.tcl; do \
 	  ln -s $(abspath $(SIGNOFF_TOP_IR))/$$name $(IR_PINS_FAULT)/$$name || exit 1; done
 	python3 checks/doctor.py voltage --instance u_part0 --shift -0.010 $(SIGNOFF_TOP_IR)/VDD.voltage.csv $(IR_PINS_FAULT)/VDD.voltage.csv

@@ -145,6 +145,8 @@ def voltage(args):
 def report(args):
     # A report made here, so that the fault does not wait on a sign-off run.
     figures = {} if args.value is None else {"ir_drop_pct": args.value}
+    if args.power is not None:
+        figures["power_mw"] = args.power
     with open(args.target, "w") as target:
         json.dump({"name": args.source, "verdict": "PASS", "figures": figures}, target, indent=1)
 
@@ -174,6 +176,7 @@ def main():
             kind.add_argument("--shift", type=float, required=True, help="volts")
         elif name == "report":
             kind.add_argument("--value", type=float, help="ir_drop_pct; none leaves the figure out")
+            kind.add_argument("--power", type=float, help="power_mw; none leaves the figure out")
     args = parser.parse_args()
     args.work(args)
 

@@ -14,6 +14,19 @@ def level_drop(path):
     return report.get("name", path), float(report["figures"]["ir_drop_pct"]), report.get("verdict")
 
 
+def level_power(path):
+    with open(path) as text:
+        report = json.load(text)
+    return float(report["figures"]["power_mw"])
+
+
+# A top whose run found no partition run on the partition's current GDS takes the partition's power
+# from its timing view alone, which states none, and its drop then leaves the partitions out with no
+# error (r12). The top's power must hold its partitions' at least.
+PARTITION = "csx_part"
+PARTITIONS = 4
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+", help="report.json of each level's sign-off run")
@@ -34,6 +47,24 @@ def main():
             continue
         print(f"INFO ir_drop_pct {name} {drop:.3f} at the workload's power, run {path} ({verdict})")
         total += drop
+    if result.failed:
+        return 1
+    names = {}
+    for path in args.reports:
+        names[level_drop(path)[0]] = path
+    if PARTITION in names and len(names) > 1:
+        try:
+            part = level_power(names[PARTITION])
+            for name, path in names.items():
+                if name == PARTITION:
+                    continue
+                power = level_power(path)
+                print(f"INFO power_mw {name} {power:.2f}, {PARTITIONS} x {PARTITION} {PARTITIONS * part:.2f}")
+                if power < PARTITIONS * part:
+                    result.fail(f"{name}'s run counts {power:.2f} mW, less than its {PARTITIONS} partitions' "
+                                f"{PARTITIONS * part:.2f} mW, so its drop leaves them out")
+        except REPORT_ERRORS as problem:
+            result.fail(f"no power_mw to hold the levels together ({problem.__class__.__name__}: {problem})")
     if result.failed:
         return 1
     scaled = total * args.scale

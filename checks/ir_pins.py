@@ -5,7 +5,7 @@ import re
 import sys
 import tomllib
 
-from ir_drop import REPORT_ERRORS, level_drop
+from ir_drop import REPORT_ERRORS, level_drop, level_power
 from layout import Unreadable, Verdicts, read_def
 
 MASTER = "csx_part"
@@ -88,6 +88,21 @@ def sheet_ohms(folder, net):
     raise Unreadable(f"no {PIN_LAYER} sheet resistance in {path}")
 
 
+# The power that the sign-off run gave the solver for each partition, from its own script (W).
+def solver_watts(folder, net, names):
+    path = os.path.join(folder, f"{net}.tcl")
+    with open(path) as script:
+        for line in script:
+            if line.startswith("set ::so::watts "):
+                values = re.findall(r'"([^"]*)"', line)
+                table = dict(zip(values[0::2], values[1::2]))
+                missing = [name for name in names if name not in table]
+                if missing:
+                    raise Unreadable(f"{path} gives no power for {' '.join(missing)}")
+                return {name: float(table[name]) for name in names}
+    raise Unreadable(f"no power list in {path}")
+
+
 def read_voltages(path):
     nodes = []
     with open(path) as text:
@@ -134,6 +149,14 @@ def pin_segments(path, partitions):
 def judge_net(args, net, instances, size, shapes, nominal, result):
     ohms = sheet_ohms(args.ir, net)
     ideal = supply_volts(args.ir, net)
+    # A top run that found no partition run on the partition's current GDS gives each partition 0 W
+    # with no error (r12); its drop at the pins would then mean nothing.
+    watts = solver_watts(args.ir, net, [name for name, _, _ in instances])
+    short = [name for name, value in watts.items() if value * 1e3 < 0.99 * args.part_power]
+    if short:
+        result.fail(f"the {net} solver gave {', '.join(f'{name} {watts[name] * 1e3:.2f} mW' for name in short)} "
+                    f"against the partition's {args.part_power:.2f} mW, so the drop leaves them out")
+        return None
     nodes = read_voltages(os.path.join(args.ir, f"{net}.voltage.csv"))
 
     # Partition nodes
@@ -201,6 +224,7 @@ def main():
         with open(args.limits, "rb") as text:
             limit = float(tomllib.load(text)["limits"]["ir_drop_pct"])
         name, part_drop, verdict = level_drop(args.part_report)
+        args.part_power = level_power(args.part_report)
         size, shapes = pin_shapes(args.lef, args.nets)
         design = read_def(layout)
         instances = [(component[0].replace("\\", ""), (component[2] / design["units"], component[3] / design["units"]), component[4])
