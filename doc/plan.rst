@@ -781,7 +781,8 @@ Power grid
 
 Power comes from bumps at a 50 um pitch over the whole outline, 13 x 6 sites on
 the 626 x 312 um top, VDD and VSS alternating like a checkerboard, on M9
-(vertical) and M8 (horizontal), each a mesh of 1.6 um straps at 6.4 um. The top's grid runs
+(vertical) and M8 (horizontal), straps at 6.4 um, 2 um wide on M9 (the kit's widest) and
+1.6 um on M8 (a wider M8 moved the top's placement and clock tree, r12). The top's grid runs
 M9, M8 and M7 down to the partitions' M6 supply pins. Inside a partition the M1
 rails are fed by M5 and M6 straps, and M5 crosses the SRAMs' M4 supply pins. The
 SRAM row is the densest load: six SRAMs at 4 mW in 124.3 x 84 um are about
@@ -801,6 +802,12 @@ setup and 8 ps hold uncertainty. Hold is also met at FF, in every mode. Port
 budgets count from the mean clock arrival at the port registers, so clock
 insertion cancels. The port registers of one interface are placed together on
 one branch of the tree and lie within 35.45 ps (5% of the period) of their mean.
+The top's own registers stand on the partitions' registers' mean, so that the
+port budgets of flat timing, which count from the mean of all sinks, equal
+those of each level's own sign-off: the top's register branches wait one SLVT
+buffer at the point where they leave a partition's branch
+(flow/lib/block_clock.tcl; r12: the top's registers at 347.6 ps and the
+partitions' at 351.8 to 363.1 ps at SS, midway between early and late).
 
 .. list-table::
    :header-rows: 1
