@@ -16,27 +16,24 @@ those marked "partition" are runs of the partition bench, the partition's own
 bench in sign-off (plan, "Verification"). The schedule check is the one in the schedule generator. The sign-off checks and the
 project's own scripts are named as they appear in the flow.
 
-At the release run of r11 (run record "r11: closure by class, and the release
-1.0 run", section "Release run") every row's last column has been run on the
-routed layouts of both levels, apart from the schedule check, which reads no
-layout and was not run again for r11. That covers the testbench runs; the whole
-sign-off run of each level, in func, shift and bist at SS, TT and FF (timing,
-clocks, ir, crossings and the rest); the project's skew, hold-buffer, SLVT,
-utilization, channel, scan-balance and flat-timing scripts; the scan shift
-simulation, the four-state reset run and the read-latency and March C- runs on
-the final netlists; and the global route of the top. That global route ended
-351 tracks over capacity after the repair, with 104 gcell edges of the south
-strip (and 213 of the north strip) at most 3 tracks over, all cleared by the
-detailed router (0 markers). The partition's run passed (SIGNOFF PASS, 28
-checks). The top's run is open on ir alone (SIGNOFF OPEN, 28 checks passed),
-with setup and hold met in every mode and corner. The project's flat timing
-misses setup at SS on the ``pc_`` input paths by 13.6 ps (func and bist). That
-touches DR-13. Port budgets count from the mean clock arrival, so insertion
-cancels, but flat timing counts them from the mean of all 77,618 sinks
-(347.4 ps at SS), while the top's own registers stand near 300 ps and the
-partitions' near 372 ps. DR-13's fix holds at each level (both clocks checks
-pass, with the top's port registers within 25.4 ps of their mean at SS). The
-flat miss stands in the sign-off pending list.
+At r12 (run record "r12: flat timing, the top's grid, and the final runs",
+section "Final layouts") every row's last column that reads a layout has been
+run on the routed layouts of both levels at commit ed460df: the testbench
+runs; the whole sign-off run of each level, in func, shift and bist at SS, TT
+and FF (the partition's under the release bars, the top's recording run); the
+project's flat-timing, skew, hold-buffer, SLVT, utilization, channel and
+scan-balance scripts; the scan shift simulation, the four-state reset run and
+the read-latency and March C- runs on the final netlists; and the global route
+of the top, which ended 65 tracks over capacity on 65 gcell edges, all cleared
+by the detailed router (0 markers). The schedule check reads no layout and was
+not run again. The partition's run passed (SIGNOFF PASS, 29 checks). The top's
+run is open on ir alone (SIGNOFF OPEN), with setup and hold met in every mode
+and corner. DR-13 (port budgets from the mean clock arrival) now holds in flat
+timing too: the top's register branches wait one buffer for the partitions'
+registers, so the top's registers stand at 347.6 ps at SS and the partitions'
+at 351.8 to 363.1 ps, and flat timing, which counts the budgets from the mean
+of all 77,618 sinks (356.3 ps), meets setup and hold in every mode at SS and
+FF (r11 missed setup at SS by 13.6 ps on the ``pc_`` inputs).
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,10 @@ Figures marked r11 come from the release 1.0 run on the layouts built at
 commit 428da06: the whole sign-off run of each level and the project's own
 checks on those layouts (run record "r11: closure by class, and the release 1.0
 run", section "Release run"). A figure that r11 did not measure again keeps its
-old run name, and the text says so. The figures change with the layout. Power,
+old run name, and the text says so. Figures marked r12 come from the runs at
+commit ed460df, which changed the top alone (run record "r12: flat timing, the
+top's grid, and the final runs", section "Final layouts"); the top's figures
+marked r11 are those of the earlier top. The figures change with the layout. Power,
 IR drop and timing at the SRAM pins rest on the kit's typical-only
 fakeram_256x128 view and are estimates.
 
@@ -53,13 +56,13 @@ scan mode, where the APB flops run on clk_core.
      - 79.1 ps
 
 Across the hierarchy, the 77,618 clk_core sinks of both levels are reached
-292.1 to 374.3 ps after the port at SS (mean 347.4 ps) and 194.5 to 248.8 ps at
-FF (mean 231.0 ps), with 82.2 ps of skew at SS and 54.3 ps at FF (r11, flat
-timing). The earliest sink is the directory SRAM's clock pin, which hangs two
-tree levels above its register leaf. The top's tree aims at 72 ps of clock slew
-at SS, and with it the top's own registers stand near 300 ps at SS and the
-partitions' near 372 ps. The worst clock slew at TT is 57.2 ps at the top and 48.8 ps in the partition (r11,
-sign-off).
+320.4 to 377.5 ps after the port at SS (mean 356.3 ps) and 213.1 to 256.3 ps at
+FF (mean 237.9 ps), with 57.0 ps of skew at SS and 43.2 ps at FF (r12, flat
+timing). The top's tree aims at 72 ps of clock slew at SS, and its register
+branches wait one buffer for the partitions' registers, so that the top's own
+registers stand at 347.6 ps at SS and the partitions' at 351.8 to 363.1 ps.
+The worst clock slew at TT is 52.3 ps at the top and 48.8 ps in the partition
+(r12 and r11, sign-off).
 
 The partition's Liberty views (csx_part_SS.lib, csx_part_TT.lib,
 csx_part_FF.lib) give its own insertion from its clk_core pin as a minimum and
@@ -164,11 +167,12 @@ precoder's own registers get the other 461 ps. jtag_tdo is launched on the
 falling edge of clk_tck, 10 ns before the edge that samples it. In scan shift
 every port is timed on the 10 ns core clock with 4 ns outside.
 
-At r11 the top's sign-off meets every port budget in every mode and corner. The
-project's flat timing counts the budgets from the mean of all 77,618 sinks
-(347.4 ps at SS) instead of the port registers' own mean, and it misses setup at
-SS by 13.6 ps on the ``pc_`` input paths (TNS -707 ps, pc_req_index to
-u_readport.request_index_q). That item stays open in the sign-off pending list.
+At r12 the top's sign-off meets every port budget in every mode and corner, and
+so does the project's flat timing across both levels, which counts the budgets
+from the mean of all 77,618 sinks (356.3 ps at SS): the top's own registers
+stand at 347.6 ps and the partitions' at 351.8 to 363.1 ps, since the top's
+register branches wait one buffer for the partitions' (r11: 321.0 against 341.5
+to 360.0 ps, and flat setup at SS missed by 13.6 ps on the ``pc_`` inputs).
 
 What the block expects of its neighbours
 ========================================
@@ -319,21 +323,21 @@ The levels' drops add, so the limit is shared out between them in full.
 
    * - Level
      - Share
-     - r11, worst rail
+     - r12, worst rail
    * - csx_top, bumps to the partitions' M6 pins
      - 1.9% (12.0 mV)
-     - Sign-off: 2.90% VSS (18.3 mV, at u_part1), 2.48% VDD (15.6 mV, at
-       u_part2), at one supply node for each partition. The project's pin-level
-       check: 2.04% VDD (12.84 mV at u_part2's worst M6-M7 via) and 1.99% VSS
-       (12.53 mV at u_part1). Away from the partitions: 8.56 mV VDD, 9.04 mV
+     - Sign-off: 2.77% VSS (17.4 mV, at u_part1), 2.30% VDD (14.5 mV, at
+       u_part1), at one supply node for each partition. The project's pin-level
+       check: 1.86% VDD (11.73 mV at u_part1's worst M6-M7 via) and 1.85% VSS
+       (11.66 mV at u_part1). Away from the partitions: 7.49 mV VDD, 8.47 mV
        VSS (at the directory SRAM).
    * - csx_part, its pins to the cells
      - 0.5% (3.2 mV)
      - 0.33% VSS (2.05 mV), 0.29% VDD (1.82 mV)
    * - sum
      - 2.4% (3.0% at 1.25 times)
-     - With sign-off's top figure 3.23% (4.03% at 1.25 times), over the limit.
-       With the pin-level check's 2.36% VDD and 2.31% VSS (2.95% and 2.89% at
+     - With sign-off's top figure 3.09% (3.87% at 1.25 times), over the limit.
+       With the pin-level check's 2.19% VDD and 2.18% VSS (2.74% and 2.72% at
        1.25 times), within it
 
 Sign-off takes ideal supplies at the bump feed points, so the drop ahead of the

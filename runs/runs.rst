@@ -212,21 +212,46 @@ over capacity at its end, DRC the detailed router's markers.
      - 110
      - 0
      - 136,643
+   * - r12
+     - ed460df
+     - csx_part
+     - GDS (r11's database), release run
+     - -3.0 (sign-off +2.5)
+     - -0.009
+     - +15.2 (FF +3.9; sign-off +0.9)
+     - 5
+     - 0
+     - 20,388
+   * - r12
+     - ed460df
+     - csx_top
+     - GDS, recording run
+     - 0.0 (sign-off met)
+     - 0.0
+     - FF +2.5 (sign-off +1.5)
+     - 65
+     - 0
+     - 136,556
 
 Area is the design area of the placed level (cells and macros; the top counts
 the partitions as macros). A WNS of 0.0 means that no endpoint fails.
 
 runs/signoff.csv holds the figures of the final whole sign-off runs of both
-levels (r11, the recording run of the release); `signoff run signoff/NAME.toml --record` writes it.
+levels (the partition's from r11, whose database r12 keeps; the top's from r12's
+recording run); `signoff run signoff/NAME.toml --record` writes it.
 
 Records: r01 first synthesis, r02 first placement, r03 scan and repair, r05 the
 top's placed timing (r05 and r06), r07 a clock-tree trial on the partition,
 r08 the first routed pass, r09 the whole sign-off of both levels. The pictures
-runs/csx_part_final.png and runs/csx_top_final.png show the routed levels of r11
-(`make pictures`).
+runs/csx_part_final.png and runs/csx_top_final.png show the routed levels of r12
+(`make pictures`; the partition's is r11's database).
 
 r10 (runs/r10_outline_closure.rst) covers the 64% outline, the top floorplan and clock
 trunk trials, the partition's input-port hold, and the final runs at the new outline.
 
 r11 (runs/r11_release.rst) covers the closure of r10's misses by class, the top's clock-tree
 trials and the release 1.0 run.
+
+r12 (runs/r12_flat_and_grid.rst) covers flat timing across the hierarchy (the top's register
+branches delayed onto the partitions' registers), the top's M9 grid, the SRAM leaves' slew, the
+partitions' power in the top's runs, and the final runs.
