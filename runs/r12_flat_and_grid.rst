@@ -289,3 +289,12 @@ Hand-off
 ``make handoff HANDOFF_RUN=r12`` wrote the views of both levels from these
 layouts into build/handoff, then ``make handoff-check`` and
 ``make handoff-check-fault`` ran on them:
+
+::
+
+  handoff            build/handoff/manifest: 42 views
+  handoff-check      24 of 24 figures within 0.001 ps of sign-off's worst setup and hold
+                     (both levels, func, shift and bist, SS and FF), for example
+                     PASS hold_ps csx_top func FF hand-off 1.469 sign-off 1.469 difference +0.000 limit 1.0
+  handoff-check-fault FAIL setup_ps csx_part func SS hand-off -7.536 sign-off 2.464 (a budget moved
+                     by 10 ps), as it must

@@ -46,7 +46,7 @@ record, with every verdict line, is
   layouts, with a manifest naming the commit and run of each view; the views
   and their use are described in doc/integration.rst. `make handoff-check`
   compares a plain timer session on them with sign-off's worst setup and hold
-  (r11: all 24 figures within 0.001 ps; r12: see runs/r12_flat_and_grid.rst).
+  (all 24 figures within 0.001 ps on r12's views, and on r11's).
 
 ## Targets and measured results
 
