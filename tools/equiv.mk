@@ -41,14 +41,53 @@ define equiv_run
 	python3 tools/equiv/summary.py $(1) --name $(2) --netlist $(3) --expect $(4) --record $(EQUIV_RECORD)
 endef
 
+# KEPT CERTIFICATE
+# The top's search for a relation between the registers is a race between threads: on one netlist
+# it found none in 4 of 6 runs side by side (exit 2 after about 11 minutes, as in one CI run) and
+# proved it in about 50 s in the others. A certificate kept from a passing search is therefore
+# committed, and the check replays it against this netlist with no search ('--check'): the Lean
+# checker then accepts it or refuses it (exit 2), in about 6 s, the same every time. Where it
+# refuses, as on a netlist that the certificate was not made from, a search runs as before. Both
+# record their verdict, under equiv-LEVEL/certificate and equiv-LEVEL/search.
+# 'make equiv-cert-LEVEL' makes the file; LEVEL.cert.sha256 names the netlist copy it was made from.
+EQUIV_CERT_csx_top = tools/equiv/csx_top.cert.tar.xz
+
+# One run in FOLDER that replays CERT, recorded as NAME; on a refusal, a search as equiv_run.
+define equiv_run_cert
+	rm -rf $(1)/in/cert && mkdir -p $(1)/in/cert && tar -xJf $(4) -C $(1)/in/cert
+	cd $(1) && { $(EQCHECK) --config job.yaml --check $(1)/in/cert > eqcheck.out 2>&1; echo $$? > status; }
+	grep Verdict $(1)/eqcheck.out || true
+	python3 tools/equiv/summary.py $(1) --name $(2)/certificate --netlist $(3) --expect 0 --record $(EQUIV_RECORD) || \
+	  { echo "$(2): the kept certificate was refused; a search follows"; \
+	    cd $(1) && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; echo $$? > status; }; cd $(CURDIR); \
+	    grep Verdict $(1)/eqcheck.out || true; \
+	    python3 tools/equiv/summary.py $(1) --name $(2)/search --netlist $(3) --expect 0 --record $(EQUIV_RECORD); }
+endef
+
 define equiv_level
 equiv-$(1):
 	$$(call equiv_prepare,$(1),$$(EQUIV_ROOT)/$(1))
 	python3 tools/equiv/netlist_copy.py --top $(1) --drop-port scan_out \
 	  $$(EQUIV_ROOT)/$(1)/source.v $$(EQUIV_ROOT)/$(1)/in/net.v
-	$$(call equiv_run,$$(EQUIV_ROOT)/$(1),equiv-$(1),$(call equiv_source,$(1)),0)
+	$(if $(EQUIV_CERT_$(1)),$$(call equiv_run_cert,$$(EQUIV_ROOT)/$(1),equiv-$(1),$(call equiv_source,$(1)),$(EQUIV_CERT_$(1))),\
+	  $$(call equiv_run,$$(EQUIV_ROOT)/$(1),equiv-$(1),$(call equiv_source,$(1)),0))
 
-.PHONY: equiv-$(1)
+# The certificate's generator: a search that keeps its certificate, packed without dates or owners.
+# Only a pass (exit 0) writes the file. The search is a race, so up to three are made, one after
+# another.
+equiv-cert-$(1):
+	$$(call equiv_prepare,$(1),$$(EQUIV_ROOT)/$(1)_cert)
+	python3 tools/equiv/netlist_copy.py --top $(1) --drop-port scan_out \
+	  $$(EQUIV_ROOT)/$(1)_cert/source.v $$(EQUIV_ROOT)/$(1)_cert/in/net.v
+	cd $$(EQUIV_ROOT)/$(1)_cert && for run in 1 2 3; do rm -rf cert; \
+	  $(EQCHECK) --config job.yaml --keep $$(EQUIV_ROOT)/$(1)_cert/cert > eqcheck_$$$$run.out 2>&1 && break; \
+	  grep Verdict eqcheck_$$$$run.out; test $$$$run -lt 3 || exit 1; done
+	grep -h Verdict $$(EQUIV_ROOT)/$(1)_cert/eqcheck_*.out | tail -n 1
+	tar --sort=name --mtime=@0 --owner=0 --group=0 --numeric-owner -C $$(EQUIV_ROOT)/$(1)_cert/cert \
+	  -cJf tools/equiv/$(1).cert.tar.xz .
+	cd $$(EQUIV_ROOT)/$(1)_cert/in && sha256sum net.v ref.v > $(CURDIR)/tools/equiv/$(1).cert.sha256
+
+.PHONY: equiv-$(1) equiv-cert-$(1)
 endef
 $(foreach level,csx_part csx_top,$(eval $(call equiv_level,$(level))))
 
@@ -60,6 +99,18 @@ equiv-fault:
 	  $(EQUIV_ROOT)/fault/source.v $(EQUIV_ROOT)/fault/in/net.v
 	$(call equiv_run,$(EQUIV_ROOT)/fault,equiv-fault,$(call equiv_source,csx_part),1)
 
-equiv: equiv-csx_part equiv-csx_top equiv-fault
+# The top's kept certificate, replayed against the top's netlist with one gate changed, must be
+# refused; no search follows, so this takes seconds.
+equiv-cert-fault:
+	$(call equiv_prepare,csx_top,$(EQUIV_ROOT)/cert_fault)
+	python3 tools/equiv/netlist_copy.py --top csx_top --drop-port scan_out --fault \
+	  $(EQUIV_ROOT)/cert_fault/source.v $(EQUIV_ROOT)/cert_fault/in/net.v
+	mkdir -p $(EQUIV_ROOT)/cert_fault/in/cert && tar -xJf $(EQUIV_CERT_csx_top) -C $(EQUIV_ROOT)/cert_fault/in/cert
+	cd $(EQUIV_ROOT)/cert_fault && { $(EQCHECK) --config job.yaml --check $(EQUIV_ROOT)/cert_fault/in/cert > eqcheck.out 2>&1; echo $$? > status; }
+	grep Verdict $(EQUIV_ROOT)/cert_fault/eqcheck.out || true
+	python3 tools/equiv/summary.py $(EQUIV_ROOT)/cert_fault --name equiv-cert-fault --netlist $(call equiv_source,csx_top) \
+	  --expect 2 --record $(EQUIV_RECORD)
 
-.PHONY: equiv-fault equiv
+equiv: equiv-csx_part equiv-csx_top equiv-fault equiv-cert-fault
+
+.PHONY: equiv-fault equiv-cert-fault equiv
