@@ -146,9 +146,11 @@ ci-layout:
 	$(MAKE) layout
 	$(MAKE) -j 2 $(LAYOUT_CHECKS)
 
-# The function checks and the layout run side by side.
+# The function checks and the layout run side by side. The layout comes first in the list, so that
+# it takes a job slot at once: listed second, with two slots, it started only once all but one of
+# the function half's ten targets had started, and the halves ran one after the other.
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-layout ci-function
 
 .PHONY: release signoff schedule cases model-test check check-floorplan ci ci-function ci-layout mutants coverage \
   check-floorplan-csx_part check-floorplan-csx_top check-floorplan-fault layout signoff \
