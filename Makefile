@@ -82,10 +82,13 @@ check-floorplan: check-floorplan-csx_part check-floorplan-csx_top check-floorpla
 layout: final-csx_part views-csx_part final-csx_top
 
 # Each routed level is held to sign-off's constraint, macro, supply, routing and slack checks. A
-# miss that signoff/pending lists leaves the run open, not failed.
+# miss that signoff/pending lists leaves the run open, not failed. The constraint checks rest on one
+# single-threaded audit session a mode, which waits for the nine timing sessions; at -j 4 a clean
+# CI run took 53 minutes, with the three audits (about 14 minutes each at the top) in two rounds.
 SIGNOFF_LAYOUT_CHECKS = constrained,sdc,exceptions,macros,grid,routing,slack
+SIGNOFF_LAYOUT_CORES = 7
 signoff-layout-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_LAYOUT_CHECKS) -j 4 --out $(OUT)/$*_layout
+	signoff run signoff/$*.toml --only $(SIGNOFF_LAYOUT_CHECKS) -j $(SIGNOFF_LAYOUT_CORES) --out $(OUT)/$*_layout
 
 # OWN CHECKS
 # An own check of a target that fails stays open only while signoff/pending lists it under its
@@ -142,9 +145,11 @@ LAYOUT_CHECKS = signoff-layout-csx_part signoff-layout-csx_top check-floorplan \
   signoff-early-csx_part signoff-early-csx_top equiv scan-sim gate-checks \
   $(addprefix own-check-,$(OWN_CHECKS)) $(OWN_FAULTS)
 
+# The two sign-off runs come first and take most of the time; the other checks follow in the third
+# slot and in those that the sign-off runs free.
 ci-layout:
 	$(MAKE) layout
-	$(MAKE) -j 2 $(LAYOUT_CHECKS)
+	$(MAKE) -j 3 $(LAYOUT_CHECKS)
 
 # The function checks and the layout run side by side. The layout comes first in the list, so that
 # it takes a job slot at once: listed second, with two slots, it started only once all but one of
