@@ -232,6 +232,16 @@ over capacity at its end, DRC the detailed router's markers.
      - 65
      - 0
      - 136,556
+   * - r13
+     - ed460df
+     - csx_top
+     - r12's GDS, release run (SIGNOFF FAIL on the ir ``tool:`` rows alone)
+     - sign-off met
+     - \-
+     - sign-off +1.5
+     - \-
+     - \-
+     - \-
 
 Area is the design area of the placed level (cells and macros; the top counts
 the partitions as macros). A WNS of 0.0 means that no endpoint fails.
@@ -255,3 +265,7 @@ trials and the release 1.0 run.
 r12 (runs/r12_flat_and_grid.rst) covers flat timing across the hierarchy (the top's register
 branches delayed onto the partitions' registers), the top's M9 grid, the SRAM leaves' slew, the
 partitions' power in the top's runs, and the final runs.
+
+r13 (runs/r13_ci_and_release.rst) covers the CI run that failed on the top's equivalence search
+(now a replayed certificate), the time that CI takes, the command's ir rows tried again, and the
+top's release run on r12's layouts.

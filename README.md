@@ -13,9 +13,10 @@ four copies of a hardened partition (`csx_part`, L = 3 rotators each) and a top
 
 The block is **not signed off**. The partition is: its whole `signoff run`
 gives SIGNOFF PASS under the release bars (r12). The top's gives SIGNOFF OPEN
-(r12): every check but ir passes, and ir stays open because the command draws
-each partition's current at one node (a `tool:` row in
-[signoff/pending](signoff/pending)). The project's stand-in for the top's drop
+in its recording run (r12) and SIGNOFF FAIL under the release bars (r13): every
+check but ir passes, and ir stays open because the command draws each
+partition's current at one node (a `tool:` row in
+[signoff/pending](signoff/pending)), which the release bars fail. The project's stand-in for the top's drop
 (check-ir-pins) reads 1.86% against the top's 1.9% share, and the project's flat
 timing across the hierarchy now passes in every mode at SS and FF
 (runs/r12_flat_and_grid.rst).
@@ -24,7 +25,7 @@ The RTL is frozen at commit 4edd4c3 (doc/plan.rst, "RTL freeze"): from then on
 an RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
-## Release 1.0 and r12
+## Release 1.0, r12 and r13
 
 Release 1.0 is the layout built at commit 428da06 (runs/r11_release.rst). r12
 changed the top alone: its register branches now wait one buffer for the
@@ -34,12 +35,18 @@ At commit ed460df `make layout` rebuilt both levels (the partition's database
 is r11's), the partition ran `signoff run --release`, the top `signoff run
 --record` (runs/signoff.csv), and every own check ran on the same layouts; the
 record, with every verdict line, is
-[runs/r12_flat_and_grid.rst](runs/r12_flat_and_grid.rst).
+[runs/r12_flat_and_grid.rst](runs/r12_flat_and_grid.rst). r13 changed no
+design file or layout script: it replaced the top's equivalence search in CI
+by a replayed certificate, reordered CI, tried the command's ir rows again and
+made the top's `--release` run on r12's layouts
+([runs/r13_ci_and_release.rst](runs/r13_ci_and_release.rst)).
 
 - Signed off: csx_part (SIGNOFF PASS under the release bars, record 17 of 17).
 - Not signed off: csx_top. Its recording run gives SIGNOFF OPEN (ir open on
-  `tool:` rows alone). Its `--release` run was not made in r12; r11's failed on
-  the same ir rows alone, since the release bars fail an open item.
+  `tool:` rows alone). Its `--release` run on the same layout (r13,
+  runs/r13_ci_and_release.rst) gives SIGNOFF FAIL: 29 checks passed, record 17
+  of 17, ir failed on the same `tool:` rows, since the release bars fail an
+  open item.
 - Open: the top's ir (`tool:` rows), with check-ir-pins standing in (1.86% and
   1.85% against 1.9%), and check-ir, which takes sign-off's top figure.
 - Hand-off views: `make handoff` writes them into build/handoff from the final
@@ -58,7 +65,7 @@ same layouts.
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed, record 17 of 17 | r12 sign-off (release run) | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed; ir open (`tool:` rows) | r12 sign-off (recording run) | open (ir, `tool:`) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, ir open (`tool:` rows); under the release bars SIGNOFF FAIL: 29 passed, record 17 of 17, ir failed on the same rows | r12 sign-off (recording run); r13 release run on r12's layout | open (ir, `tool:`) |
 | Setup at SS, every mode | 709 ps | partition +2.5 ps; top 0.0 ps (met; u_packer.tone_queue to a scan lockup latch), pc_rsp_data outputs +35.4 ps | r12 sign-off | met |
 | Hold at SS, TT and FF, every mode | 0 or more | partition +0.9 ps; top +1.5 ps (FF, func and shift, u_input.pin_data[139] to pin_data[142]/SI) | r12 sign-off | met |
 | Flat timing across the hierarchy | every mode at SS and FF | met in func, shift and bist at SS and FF: setup 0.0 ps (a lockup latch borrowing), hold +15.1 ps at SS and +2.5 ps at FF (r11: setup at SS -13.6 ps on pc_req_index) | r12, check-flat | met |
@@ -76,13 +83,13 @@ same layouts.
 | Four-state reset (R5) | no control output unknown after reset | passes on RTL and netlist, three reset orders | r12, reset-xcheck | met |
 | Read latency | at most 7 cycles from the first cycle of pc_req_valid | 7 on the routed netlist (1,828 reads); 6 in the workload | r12, read-latency; sign-off bench | met |
 | March C- under TAP control | all 29 SRAMs pass on the final netlists | BISTSTAT done, no fail bit | r12, march-tap | met |
-| Equivalence | each level's last netlist equal to its RTL, in CI | both proved (partition 62.7 s, top 37.8 s); the top's first run on the same netlist ended without an answer (exit 2, 691.8 s, machine loaded); a changed gate is found | r12, make equiv | met (top proof not repeatable, see weaknesses) |
+| Equivalence | each level's last netlist equal to its RTL, in CI | both proved: the partition by search (39.8 s), the top by replaying its kept certificate (4.5 s; its search ends without an answer in about two runs of three); a changed gate is found at the partition (exit 1) and the top's certificate is refused on a changed gate (exit 2) | r13 CI replica of 718b1c1 (r12's layouts), make equiv | met |
 | Router DRC | none | 0 markers at both levels; sign-off drc passes | r12 | met |
 | Coverage | 90% of lines and branches | partition 100% / 99.4%; top 100% / 100% | r12 sign-off coverage | met |
 | Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 95.0%; top 90.0% and 85.0% | r12 sign-off mutants | met |
 | Throughput | slots_per_tone at most 72 | 72 at both levels | r12 sign-off bench | met |
 | Power at the workload | | partition 92.47 mW; top 433.6 mW for the block (SS, estimates: the SRAM view is typical-only) | r12 sign-off power | measured |
-| CI | the flow through detailed routing at every level, eqcheck, coverage; aim 30 min, at most 180 | 48.4 minutes (2,902 s) on the landing of commit 5dab7bd | CI of r11's landing | within the limit, over the aim |
+| CI | the flow through detailed routing at every level, eqcheck, coverage; aim 30 min, at most 180 | 53.5 minutes (3,208 s) in a clean replica of `.ci/run` at commit f1d6a40; CI of r12's landing (7a57c28) failed after 5,584 s on the top's equivalence search, since replaced (runs/r13_ci_and_release.rst) | r13 CI replica | within the limit, over the aim |
 | Cells | 62,000 a partition, 25,000 top (plan: 33,000 top, doc/plan.rst) | partition 66,723 synthesized; top 32,828 synthesized | r12 sign-off size | over the partition's figure, see doc/plan.rst |
 
 ## Open items
@@ -93,7 +100,8 @@ Each row of [signoff/pending](signoff/pending) is an open item:
   and 2.77% against the top's 1.9% share (r12). The analysis draws each
   partition's whole current at one node at the centre of its outline, though
   the partition's view lists every M6 strap as a pin and the top lands its M7
-  vias on them; tried again with the command's version 1.6d in r12, the same.
+  vias on them; tried again with the command's version 1.6d in r12 and again
+  in r13 (2.303% and 2.768%, the same node), the same.
   `make check-ir-pins` stands in: it adds back the pin metal from sign-off's
   own segment currents and takes the worst M6-M7 via at each partition's pins,
   and reads 1.86% (VDD) and 1.85% (VSS), under the share by 0.04 points. It
@@ -114,8 +122,12 @@ Weaknesses that no check fails:
   the tree stage, on two others at 484 and 490 ps. The register branches'
   delay (flow/lib/block_clock.tcl) balances the levels on any of them, but the
   insertion is the tree builder's.
-- The top's equivalence proof ended without an answer (exit 2, 691.8 s) in one
-  run and proved the same netlist in 37.8 s in the next (r12).
+- The top's equivalence search is a race between its threads: on r12's
+  netlist six searches side by side gave two proofs and four runs without an
+  answer, and one such run failed CI (r13). CI therefore replays a certificate
+  kept from a passing search (tools/README.rst), which holds for that netlist
+  alone: a changed top netlist needs `make equiv-cert-csx_top` again, or CI
+  falls back to a search that can end without an answer.
 - When the partition's sign-off run does not match the partition's current
   GDS, or is being made, the top's sign-off takes the partition's power as 0 W
   and passes its ir with only a note. The GDS is now streamed without dates and
@@ -149,8 +161,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`make ci` runs two halves side by side. CI took 48.4 minutes (2,902 s) on
-the landing of commit 5dab7bd; the aim is 30 minutes and the limit 180. The function half (`ci-function`) runs
+`make ci` runs two halves side by side, the layout half first in make's list
+so that it starts at once. A clean replica of CI took 53.5 minutes (3,208 s)
+at commit f1d6a40 (r13); the aim is 30 minutes and the limit 180. The function half (`ci-function`) runs
 the model's tests, the sign-off function checks (lock, design, testbench) of
 both levels, the mutants and coverage, and the carry and edge runs with their
 failing cases. The layout half (`ci-layout`) runs the flow at full size from
