@@ -23,6 +23,14 @@ set trunk_step 20.0
 set trunk_span 80.0
 set trunk_block_clock build/csx_part/csx_part_SS.clock
 set cts_max_skew 50
+# The tree's root stands above the clock port, in the south strip's top row under the partition
+# row. Left to the tree builder, the root's place followed the placement: where r12's tree had its
+# root there (11 levels, registers at 357 ps at SS), the placement on the grid of r14 got a root
+# 210 um east of the port and a trunk that ran back west (18 levels, registers at 540 ps), and
+# sign-off's 5% derate on that insertion took the pc_req_index ports' hold at FF to -6.4 ps. With
+# the root placed here the same placement gets a tree of 12 levels (registers at 371 ps).
+set cts_root_clock clk_core
+set cts_root_location {310.6 36.45}
 # The tree takes buffers up to x24: with x12 at most, it reached the partitions' clock pins at
 # 525 ps and the top's flops at 733 ps, where x24 gave 365 and 540 ps.
 set cts_options {-buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}}

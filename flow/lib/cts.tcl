@@ -63,6 +63,51 @@ if {$clock_trunk} {
   }
   set tree_nets [concat [list -clk_nets [lsort -unique $tree_nets]] [flow_leaf_tree_options]]
 }
+
+# TREE ROOT
+# A level may place the root of one clock's tree itself. The tree builder then builds from that
+# buffer's net and the other clocks' ports in one pass, which leaves the nets behind clock muxes
+# as they are, and builds those nets' trees in a second pass. The root's net goes first, so that
+# a clock mux's input from it counts among its sinks, as in a tree built from the port: with the
+# APB clock's port first, that port took the 82 registers behind the mux, and the core tree on
+# the other 11,116 sinks came out 17 levels deep (registers at 530 ps) against 12 (371 ps).
+set later_nets {}
+if {[info exists cts_root_location]} {
+  set register_nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $net ne "NULL"} {
+        lappend register_nets [$net getName]
+      }
+    }
+  }
+  set root [insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [sta::find_net $cts_root_clock] \
+    -location $cts_root_location -buffer_name clkbuf_root -net_name clk_root_net]
+  detailed_placement
+  set root_net [[[$block findInst [get_full_name $root]] findITerm Y] getNet]
+  set first_nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [$block findBTerm [get_full_name $source]]
+      if {$port ne "NULL" && [get_full_name $source] ne $cts_root_clock} {
+        lappend first_nets [$port getNet]
+      }
+    }
+  }
+  set first_nets [concat [list [$root_net getName]] [lsort -unique [lmap net $first_nets {$net getName}]]]
+  foreach net [lsort -unique $register_nets] {
+    if {$net ni $first_nets && $net ne $cts_root_clock} {
+      lappend later_nets $net
+    }
+  }
+  set tree_nets [list -clk_nets $first_nets]
+  puts "tree root [get_full_name $root] at $cts_root_location; first pass $first_nets; second pass $later_nets"
+}
+
 # Sign-off holds the clock pins' slew to 60 ps at TT. The tree is built at SS, where the same
 # leaves are about a third slower, so a level may give the tree a slew aim at SS of its own.
 if {[info exists cts_clock_slew]} {
@@ -72,6 +117,12 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   {*}$tree_nets {*}[flow_tree_options $cts_max_skew] {*}$cts_options
+if {[llength $later_nets]} {
+  clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -clk_nets $later_nets {*}[flow_tree_options $cts_max_skew] {*}$cts_options
+}
 
 # Leaf nets are those whose loads are all register clock pins; a hardened block's clock pin is no
 # register (r10 hung the directory SRAM on the net into u_part1's clock pin, 220 ps early).
