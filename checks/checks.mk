@@ -168,8 +168,9 @@ check-ir-fault:
 	grep "^FAIL no ir_drop_pct" $(CHECKS_OUT)/fault/ir_missing.log
 
 # IR DROP AT THE PARTITIONS' PINS
-# Sign-off draws each partition's current at the centres of its pins, so the drop in the pins'
-# own metal is added back here and the worst via stands for the top.
+# Sign-off feeds each partition's current at the midpoints of its M6 pins. This check reads the
+# worst M6-M7 via beside the midpoints, so it leaves out the pin metal from each midpoint to its
+# via, which sign-off's figure counts.
 ir_pins_session = python3 checks/ir_pins.py $(1) --lef $(PART_LEF) --part-report $(SIGNOFF_PART_REPORT) --limits signoff/csx_top.limits.toml
 
 check-ir-pins:

@@ -10,7 +10,9 @@ from layout import Unreadable, Verdicts, read_def
 
 MASTER = "csx_part"
 PIN_LAYER = "M6"
+VIA_LAYER = "M7"
 SAME = 0.0005  # um, the files' last decimal
+MERGE = 0.032  # um, the M7 grid: the solver joins a midpoint to a via node this near
 FLIPS = {"N": (False, False), "FN": (True, False), "FS": (False, True), "S": (True, True)}
 
 
@@ -123,6 +125,7 @@ def read_voltages(path):
 
 def pin_segments(path, partitions):
     found = {name: [] for name in partitions}
+    direct = {name: [] for name in partitions}
     with open(path) as text:
         if not text.readline().startswith("Node0 Layer,"):
             raise Unreadable(f"{path} lacks its header")
@@ -134,16 +137,22 @@ def pin_segments(path, partitions):
                 x0, y0, x1, y1, amps = (float(fields[index]) for index in (1, 2, 4, 5, 6))
             except ValueError:
                 raise Unreadable(f"unparsed line {number} of {path}: {line.strip()}")
+            # A via on the midpoint itself: its node is the midpoint's, with no pin metal between.
+            if fields[0] == PIN_LAYER and fields[3] == VIA_LAYER and abs(x0 - x1) <= MERGE and abs(y0 - y1) <= SAME:
+                for name, (centre, rects) in partitions.items():
+                    if abs(x0 - centre) <= MERGE and any(rect[1] <= y0 <= rect[3] for rect in rects):
+                        direct[name].append((x0, y0))
+                continue
             if fields[0] != PIN_LAYER or fields[3] != PIN_LAYER or abs(y0 - y1) > SAME:
                 continue
             for name, (centre, rects) in partitions.items():
-                if abs(x0 - centre) > SAME and abs(x1 - centre) > SAME:
+                if abs(x0 - centre) > MERGE and abs(x1 - centre) > MERGE:
                     continue
                 for rect in rects:
                     if rect[1] <= y0 <= rect[3] and rect[0] - SAME <= min(x0, x1) and max(x0, x1) <= rect[2] + SAME:
                         found[name].append((x0, x1, y0, abs(amps), rect[3] - rect[1]))
                         break
-    return found
+    return found, direct
 
 
 def judge_net(args, net, instances, size, shapes, nominal, result):
@@ -175,7 +184,7 @@ def judge_net(args, net, instances, size, shapes, nominal, result):
     if other is None:
         result.fail(f"no {net} node outside the partitions")
         return None
-    found = pin_segments(os.path.join(args.ir, f"{net}.current.csv"), partitions)
+    found, direct = pin_segments(os.path.join(args.ir, f"{net}.current.csv"), partitions)
 
     # Worst via of each partition
     complete = len(partitions) == len(instances)
@@ -183,14 +192,14 @@ def judge_net(args, net, instances, size, shapes, nominal, result):
     print(f"INFO {net} worst node outside the partitions {worst[0] * 1e3:.2f} mV at {worst[1]}")
     for name in partitions:
         segments = found[name]
-        if not segments:
+        if not segments and not direct[name]:
             result.fail(f"no {PIN_LAYER} pin segments for {name} on {net}")
             complete = False
             continue
         # Each pin centre sits at the partition's node, so a via reads the node's drop less its segment's.
-        vias = []
+        vias = [(node_drops[name], 0.0, x, y) for x, y in direct[name]]
         for x0, x1, y, amps, width in segments:
-            via_x = x1 if abs(x0 - partitions[name][0]) <= SAME else x0
+            via_x = x1 if abs(x0 - partitions[name][0]) <= MERGE else x0
             pin_drop = amps * ohms * abs(x1 - x0) / width
             vias.append((node_drops[name] - pin_drop, pin_drop, via_x, y))
         if min(via[0] for via in vias) < 0:
@@ -198,7 +207,7 @@ def judge_net(args, net, instances, size, shapes, nominal, result):
             complete = False
             continue
         drop, pin_drop, via_x, via_y = max(vias)
-        pins = len(set(round(segment[2], 3) for segment in segments))
+        pins = len(set(round(segment[2], 3) for segment in segments) | set(round(via[1], 3) for via in direct[name]))
         print(f"INFO {net} {name} node {node_drops[name] * 1e3:.2f} mV, {len(segments)} segments on {pins} of {len(shapes[net])} pins, "
               f"worst via {drop * 1e3:.2f} mV ({drop / nominal * 100:.3f}%) at ({via_x:.3f}, {via_y:.3f}) after {pin_drop * 1e3:.2f} mV in the pin")
         if drop > worst[0]:
