@@ -8,8 +8,9 @@ through it (area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans and the design's own hazards),
 recomputed its budgets, and reported only faults they could show with a failing
 case. DR-01 to DR-15 come from that review. A second review of the revised plan
-found the six cases DR-16 to DR-21. The plan and the interface document carry
-every fix.
+found the six cases DR-16 to DR-21. DR-22 is a fault of the plan's power grid
+that the r14 analysis of the top's IR figures showed, with its failing case from
+r12's sign-off run. The plan and the interface document carry every fix.
 
 Run names in the last column are the runs of the top-level testbench, and
 those marked "partition" are runs of the partition bench, the partition's own
@@ -202,3 +203,16 @@ FF (r11 missed setup at SS by 13.6 ps on the ``pc_`` inputs).
        and whenever test_mode falls. The parser and the directory window are
        not ready during it.
      - capture, resets, directory
+   * - DR-22
+     - The plan took sign-off's IR analysis to draw each partition's current at
+       one node and kept the top's grid unchanged. The analysis feeds each
+       partition at the midpoint of every M6 pin, so the whole current enters
+       the top's grid along each partition's pin midline, 2.05 um (VSS) and
+       0.96 um (VDD) of 0.288 um pin metal from the nearest M7 via: 2.77% and
+       2.30% against the top's 1.9% (r12).
+     - serious
+     - A VSS strap on each midline with a VDD strap beside it, M8 at the pins'
+       5.4 um pitch and M9 at 23 pitches to the partition pitch, one grid for
+       each partition (plan, "Power grid"); the clock tree's root placed above
+       the clock port for the placement that the new grid gives.
+     - r14 sign-off ir and slack, check-ir, check-ir-pins

@@ -323,22 +323,28 @@ The levels' drops add, so the limit is shared out between them in full.
 
    * - Level
      - Share
-     - r12, worst rail
+     - r14, worst rail
    * - csx_top, bumps to the partitions' M6 pins
      - 1.9% (12.0 mV)
-     - Sign-off: 2.77% VSS (17.4 mV, at u_part1), 2.30% VDD (14.5 mV, at
-       u_part1), at one supply node for each partition. The project's pin-level
-       check: 1.86% VDD (11.73 mV at u_part1's worst M6-M7 via) and 1.85% VSS
-       (11.66 mV at u_part1). Away from the partitions: 7.49 mV VDD, 8.47 mV
-       VSS (at the directory SRAM).
+     - Sign-off: 1.56% VDD (9.81 mV) and 1.50% VSS (9.43 mV), both at u_part1.
+       Sign-off feeds each partition at the midpoints of its M6 pins, so this
+       counts the pin metal from each midpoint to the top's via. The
+       project's check at the vias, which leaves that metal out: 1.357% VDD
+       and 1.497% VSS. Away from the partitions: 6.72 mV VDD (a clock leaf),
+       7.52 mV VSS (the directory SRAM).
    * - csx_part, its pins to the cells
      - 0.5% (3.2 mV)
-     - 0.33% VSS (2.05 mV), 0.29% VDD (1.82 mV)
+     - 0.33% VSS (2.05 mV), 0.29% VDD (1.82 mV) (r12, the same layout)
    * - sum
      - 2.4% (3.0% at 1.25 times)
-     - With sign-off's top figure 3.09% (3.87% at 1.25 times), over the limit.
-       With the pin-level check's 2.19% VDD and 2.18% VSS (2.74% and 2.72% at
-       1.25 times), within it
+     - 1.89% with sign-off's top figure, 2.36% at 1.25 times, within the limit
+
+Each partition takes its supply from the top's M7 straps, which cross all of
+its M6 supply pins. The top's straps are placed for sign-off's model, which
+feeds a partition at its pins' midline: a VSS strap on each partition's midline
+with a VDD strap 0.16 um to each side. A partition used in another top needs
+vias at its pins' midline as well to keep within the top's share as sign-off
+reads it.
 
 Sign-off takes ideal supplies at the bump feed points, so the drop ahead of the
 bumps (package, bumps and the chip's own distribution) is not in these figures.
@@ -356,12 +362,12 @@ x = 12.984 + 50c um and y = 31.06 + 50r um from the die's lower left corner,
 with c = 0 to 12 and r = 0 to 5. It is VDD where c + r is even, so the site in
 the lower left corner is VDD, and VSS where c + r is odd.
 
-Each bump feeds the M9 straps of its rail (1.6 um wide at a 6.4 um pitch)
-that lie under its pad. Sign-off models it as source points 2 um apart along
-each such strap, 1,110 points for each rail at r11. The points
-stand in signoff/csx_top.bumps.toml, which ``make bumps`` writes from the
-top's final DEF (flow/csx_top/bumps.py), so the sites follow the outline of the
-final run.
+Each bump feeds the M9 straps of its rail (2 um wide at a 6.104 um pitch, a
+VDD strap over each partition's pin midline) that lie under its pad. Sign-off
+models it as source points 2 um apart along each such strap, 1,110 points for
+VDD and 1,170 for VSS at r14. The points stand in signoff/csx_top.bumps.toml,
+which ``make bumps`` writes from the top's final DEF (flow/csx_top/bumps.py),
+so the sites follow the outline and the grid of the final run.
 
 Test
 ====

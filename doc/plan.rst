@@ -781,15 +781,40 @@ Power grid
 
 Power comes from bumps at a 50 um pitch over the whole outline, 13 x 6 sites on
 the 626 x 312 um top, VDD and VSS alternating like a checkerboard, on M9
-(vertical) and M8 (horizontal), straps at 6.4 um, 2 um wide on M9 (the kit's widest) and
-1.6 um on M8 (a wider M8 moved the top's placement and clock tree, r12). The top's grid runs
-M9, M8 and M7 down to the partitions' M6 supply pins. Inside a partition the M1
-rails are fed by M5 and M6 straps, and M5 crosses the SRAMs' M4 supply pins. The
-SRAM row is the densest load: six SRAMs at 4 mW in 124.3 x 84 um are about
-2.3 W/mm2 at the workload, so the grid is denser over it. For sign-off each bump
-is a set of source points, 2 um apart, on every M9 strap of its supply under its
-20 um pad, not a single point (flow/csx_top/bumps.py writes them from the final
-DEF).
+(vertical) and M8 (horizontal). The top's grid runs M9, M8 and M7 down to the
+partitions' M6 supply pins. Inside a partition the M1 rails are fed by M5 and M6
+straps, and M5 crosses the SRAMs' M4 supply pins. The SRAM row is the densest
+load: six SRAMs at 4 mW in 124.3 x 84 um are about 2.3 W/mm2 at the workload, so
+the grid is denser over it. For sign-off each bump is a set of source points,
+2 um apart, on every M9 strap of its supply under its 20 um pad, not a single
+point (flow/csx_top/bumps.py writes them from the final DEF).
+
+Sign-off's analysis gives each partition one node, joined to the midpoint of
+each of its M6 pin shapes (45 a supply, 0.288 um wide, the partition's full
+width). So each partition's current, 146.8 mA at the workload, enters the top's
+grid along one vertical line at the pins' midline, and the top's grid is drawn
+around that line:
+
+- M7. A VSS strap on each partition's midline, with a VDD strap 0.16 um to each
+  side of it, then 10.8 um pairs standing 5.4 um from them. The midline strap
+  takes the VSS midpoints' current straight down its vias. The VDD midpoints
+  each reach two straps 0.70 um away through 0.93 ohm of pin metal each, about
+  1.5 mV at 3.3 mA a pin (0.25%). At r12's pitch, with the midline 2.05 um from
+  the nearest VSS strap, the pin metal alone took 5.9 to 6.7 mV (r14 record).
+- Cuts. Each M6-M7 crossing carries 4 x 7 V6 cuts, the most that the deck's
+  45 nm spacing allows in 0.544 x 0.288 um.
+- M8. 1.7 um straps at the pins' 5.4 um pitch, with each pin pair in the 1 um
+  gap between its row's two straps, so that a pin's current meets M8 within
+  0.31 um of M7. 1.7 um is the widest strap that leaves the 1 um the deck asks
+  between wide M8 edges at that pitch.
+- M9. 2 um straps (the kit's widest) at 6.104 um, 23 pitches to the partitions'
+  140.4 um, with a VDD strap over every partition's midline.
+
+With this grid sign-off reads 1.56% (VDD) and 1.50% (VSS) at the partitions'
+nodes, against the top's 1.9% share (r14). Most of what is left is the mesh's
+spreading from the four lines to the bumps. In a trial grid of r14 (t3), setting
+one layer's resistance near zero took 60% of the drop off for M8, 35% for M9 and
+26% for M7.
 
 Budgets
 =======

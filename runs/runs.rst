@@ -242,6 +242,16 @@ over capacity at its end, DRC the detailed router's markers.
      - \-
      - \-
      - \-
+   * - r14
+     - c2e1e27
+     - csx_top
+     - GDS, recording run (SIGNOFF PASS)
+     - -1.0 (sign-off met)
+     - -0.001
+     - FF +4.1 (sign-off +3.6)
+     - 134
+     - 0
+     - 137,069
 
 Area is the design area of the placed level (cells and macros; the top counts
 the partitions as macros). A WNS of 0.0 means that no endpoint fails.
@@ -253,8 +263,8 @@ recording run); `signoff run signoff/NAME.toml --record` writes it.
 Records: r01 first synthesis, r02 first placement, r03 scan and repair, r05 the
 top's placed timing (r05 and r06), r07 a clock-tree trial on the partition,
 r08 the first routed pass, r09 the whole sign-off of both levels. The pictures
-runs/csx_part_final.png and runs/csx_top_final.png show the routed levels of r12
-(`make pictures`; the partition's is r11's database).
+runs/csx_part_final.png and runs/csx_top_final.png show the routed levels (`make pictures`;
+the top's is r14's layout, the partition's r11's database, which r12 and r14 rebuilt unchanged).
 
 r10 (runs/r10_outline_closure.rst) covers the 64% outline, the top floorplan and clock
 trunk trials, the partition's input-port hold, and the final runs at the new outline.
@@ -269,3 +279,7 @@ partitions' power in the top's runs, and the final runs.
 r13 (runs/r13_ci_and_release.rst) covers the CI run that failed on the top's equivalence search
 (now a replayed certificate), the time that CI takes, the command's ir rows tried again, and the
 top's release run on r12's layouts.
+
+r14 (runs/r14_top_grid.rst) covers sign-off's IR model read from its own files, the top's grid
+drawn for it (estimate, trials, final figures), the clock tree's root placed for the new
+placement, and the top's recording run (SIGNOFF PASS).

@@ -11,117 +11,123 @@ four copies of a hardened partition (`csx_part`, L = 3 rotators each) and a top
 
 ![Routed top level](runs/csx_top_final.png)
 
-The block is **not signed off**. The partition is: its whole `signoff run`
-gives SIGNOFF PASS under the release bars (r12). The top's gives SIGNOFF OPEN
-in its recording run (r12) and SIGNOFF FAIL under the release bars (r13): every
-check but ir passes, and ir stays open because the command draws each
-partition's current at one node (a `tool:` row in
-[signoff/pending](signoff/pending)), which the release bars fail. The project's stand-in for the top's drop
-(check-ir-pins) reads 1.86% against the top's 1.9% share, and the project's flat
-timing across the hierarchy now passes in every mode at SS and FF
-(runs/r12_flat_and_grid.rst).
+Both levels give SIGNOFF PASS in their whole `signoff run`: the partition
+under the release bars (r12, a layout that r14 rebuilt byte for byte), and the
+top in its recording run (r14, on the layout of commit c2e1e27). The top's `--release`
+run and the hand-off views of release 1.1 have not been made yet, so release
+1.1 is not cut (see "Release 1.1" below). Every own check passes on the same
+layouts.
 
 The RTL is frozen at commit 4edd4c3 (doc/plan.rst, "RTL freeze"): from then on
 an RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
-## Release 1.0, r12 and r13
+## Release 1.1 (r14)
 
-Release 1.0 is the layout built at commit 428da06 (runs/r11_release.rst). r12
-changed the top alone: its register branches now wait one buffer for the
-partitions' registers, the leaves that take an SRAM's clock get the next
-larger buffer, and M9 carries 2 um straps; the GDS is streamed without dates.
-At commit ed460df `make layout` rebuilt both levels (the partition's database
-is r11's), the partition ran `signoff run --release`, the top `signoff run
---record` (runs/signoff.csv), and every own check ran on the same layouts; the
-record, with every verdict line, is
-[runs/r12_flat_and_grid.rst](runs/r12_flat_and_grid.rst). r13 changed no
-design file or layout script: it replaced the top's equivalence search in CI
-by a replayed certificate, reordered CI, tried the command's ir rows again and
-made the top's `--release` run on r12's layouts
-([runs/r13_ci_and_release.rst](runs/r13_ci_and_release.rst)).
+r14 redrew the top's supply grid for the way sign-off feeds the partitions:
+the command's analysis joins each partition's node to the midpoint of every M6
+pin, so each partition's current enters the top's grid along its pins'
+midline. The top's grid now has a VSS strap on each midline with a VDD strap
+beside it, M8 at the pins' 5.4 um pitch and M9 at 23 pitches to the partition
+pitch (doc/plan.rst, "Power grid"). The new placement got a clock tree 18 levels
+deep from the tree builder, so the top's tree now starts from a root buffer
+placed above the clock port (flow/csx_top/settings.tcl). The record is
+[runs/r14_top_grid.rst](runs/r14_top_grid.rst).
 
-- Signed off: csx_part (SIGNOFF PASS under the release bars, record 17 of 17).
-- Not signed off: csx_top. Its recording run gives SIGNOFF OPEN (ir open on
-  `tool:` rows alone). Its `--release` run on the same layout (r13,
-  runs/r13_ci_and_release.rst) gives SIGNOFF FAIL: 29 checks passed, record 17
-  of 17, ir failed on the same `tool:` rows, since the release bars fail an
-  open item.
-- Open: the top's ir (`tool:` rows), with check-ir-pins standing in (1.86% and
-  1.85% against 1.9%), and check-ir, which takes sign-off's top figure.
+- Signed off: csx_part (SIGNOFF PASS under the release bars, r12; r14 rebuilt
+  it to the same netlist, sha256 837453248b9e, and the same GDS) and csx_top
+  (SIGNOFF PASS in its recording run, 29 checks, 5,369 s, on the layout of
+  commit c2e1e27, whose netlist, sha256 7bb474111ec6, a rebuild in a second
+  checkout reproduced).
+- Not yet run for release 1.1: the top's `--release` run, `make handoff` and
+  `make handoff-check`, and one `make signoff` from a clean checkout (the
+  partition's run of r12 and the top's of r14 stand for it).
+- Release 1.0 is the layout built at commit 428da06 (runs/r11_release.rst);
+  r12 and r13 are recorded in runs/r12_flat_and_grid.rst and
+  runs/r13_ci_and_release.rst.
 - Hand-off views: `make handoff` writes them into build/handoff from the final
   layouts, with a manifest naming the commit and run of each view; the views
   and their use are described in doc/integration.rst. `make handoff-check`
   compares a plain timer session on them with sign-off's worst setup and hold
-  (all 24 figures within 0.001 ps on r12's views, and on r11's).
+  (all 24 figures within 0.001 ps on r12's views).
 
 ## Targets and measured results
 
-Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures named r12 come
-from the runs at commit ed460df (partition: its release run; top: its recording run): "sign-off" is the level's whole
-`signoff run`, "check-NAME" the project's own check (`make check-NAME`) on the
-same layouts.
+Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures named r14 come
+from the runs on the layouts of commit c2e1e27 (the top's recording run and the
+own checks on both levels); figures named r12 from the runs at commit ed460df,
+whose partition r14 rebuilt unchanged (partition: its release run). "sign-off"
+is the level's whole `signoff run`, "check-NAME" the project's own check
+(`make check-NAME`) on the same layouts.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed, record 17 of 17 | r12 sign-off (release run) | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, ir open (`tool:` rows); under the release bars SIGNOFF FAIL: 29 passed, record 17 of 17, ir failed on the same rows | r12 sign-off (recording run); r13 release run on r12's layout | open (ir, `tool:`) |
-| Setup at SS, every mode | 709 ps | partition +2.5 ps; top 0.0 ps (met; u_packer.tone_queue to a scan lockup latch), pc_rsp_data outputs +35.4 ps | r12 sign-off | met |
-| Hold at SS, TT and FF, every mode | 0 or more | partition +0.9 ps; top +1.5 ps (FF, func and shift, u_input.pin_data[139] to pin_data[142]/SI) | r12 sign-off | met |
-| Flat timing across the hierarchy | every mode at SS and FF | met in func, shift and bist at SS and FF: setup 0.0 ps (a lockup latch borrowing), hold +15.1 ps at SS and +2.5 ps at FF (r11: setup at SS -13.6 ps on pc_req_index) | r12, check-flat | met |
-| Skew and insertion delay | 60 ps in a partition, 120 ps across the hierarchy | 17.7 ps in a partition (15.9 at FF); 57.0 ps across the hierarchy at SS (43.2 at FF); insertion 320.4 to 377.5 ps, mean 356.3, at SS; the top's registers at 347.6 ps, the partitions' at 351.8 to 363.1 | r12, check-skew | met |
-| Port registers of one interface | within 5% of the period (35.45 ps) of their mean | partition 13.4 ps (FF); top 27.4 ps (SS, u_input.pin_data[4], 1,078 registers) | r12 sign-off clocks | met |
-| Clock slew at TT | at most 60 ps | partition 48.8 ps; top 52.3 ps (u_parser.queue_data[2][75], an SRAM leaf) | r12 sign-off clocks | met |
-| Static IR drop | 3% for both levels at 1.25 times the workload power; shares 1.9% top, 0.5% partition | partition 0.33% (VSS), 0.29% (VDD); top sign-off 2.77% (VSS) and 2.30% (VDD) at the partitions' single nodes; check-ir-pins 1.86% (VDD) and 1.85% (VSS); both levels at 1.25 times: 3.87% with sign-off's top figure, 2.74% with check-ir-pins' | r12 sign-off ir, check-ir, check-ir-pins | open (`tool:` rows); check-ir-pins met, 0.04 points of margin |
-| Hold buffers | under 7% of cell area | partition 0.66%, top 4.39% (port steps' buffers counted) | r12, check-hold | met |
-| SLVT share of cells | under 35% | partition 12.5%, top 24.4% | r12, check-slvt | met |
-| Partition utilization | 64% (check holds 63-65%) | 63.7% of the rows | r12, check-utilization | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (recording run, 5,369 s); the `--release` run not yet made | r14 sign-off (recording run) | met (release run open) |
+| Setup at SS, every mode | 709 ps | partition +2.5 ps; top 0.0 ps (met; u_packer.tone_queue to a scan lockup latch) | r12 (partition), r14 sign-off (top) | met |
+| Hold at SS, TT and FF, every mode | 0 or more | partition +0.9 ps; top +3.6 ps (FF, shift, u_apb.wdata_q[0] to u_regs.wdata_q[0]), +4.9 ps in func | r12 (partition), r14 sign-off (top) | met |
+| Flat timing across the hierarchy | every mode at SS and FF | met in func, shift and bist at SS and FF: setup 0.0 ps, hold +17.0 ps at SS and +2.3 ps at FF (shift) | r14, check-flat | met |
+| Skew and insertion delay | 60 ps in a partition, 120 ps across the hierarchy | 17.7 ps in a partition (15.9 at FF); 100.1 ps across the hierarchy at SS (60.1 at FF); insertion 329.8 to 429.9 ps, mean 378.2, at SS | r14, check-skew | met (20 ps of margin across the hierarchy, 63 in r12) |
+| Port registers of one interface | within 5% of the period (35.45 ps) of their mean | partition 13.4 ps (FF); top 23.4 ps (TT, u_parser.pin_data[50], 1,078 registers) | r12 (partition), r14 sign-off clocks | met |
+| Clock slew at TT | at most 60 ps | partition 48.8 ps; top 54.3 ps (u_packer.frame_tones[1]) | r12 (partition), r14 sign-off clocks | met |
+| Static IR drop | 3% for both levels at 1.25 times the workload power; shares 1.9% top, 0.5% partition | partition 0.33% (VSS), 0.29% (VDD); top sign-off 1.56% (VDD, 9.81 mV) and 1.50% (VSS, 9.43 mV) at u_part1; both levels at 1.25 times 2.36%; check-ir-pins 1.357% and 1.497% | r14 sign-off ir, check-ir, check-ir-pins | met, 0.34 points of margin at the top |
+| Hold buffers | under 7% of cell area | partition 0.66%, top 6.39% (port steps' buffers counted) | r14, check-hold | met (0.6 points of margin at the top) |
+| SLVT share of cells | under 35% | partition 12.5%, top 24.9% | r14, check-slvt | met |
+| Partition utilization | 64% (check holds 63-65%) | 63.7% of the rows | r14, check-utilization | met |
 | Outline | die_area_um2 at most 31,000 (partition) and 200,000 (top), 2:1 top | partition 30,563 (130.41 x 234.36 um); top 195,376 (625.97 x 312.12 um, 2.006) | r12 sign-off goals | met |
-| Channels between partitions | at most 12 um, free of cells | 9.99 um, no rows, no cells | r12, check-channels | met |
-| Scan chains | 24 a partition, 16 top, within 2%, lockups at ends and tree changes | 24 x 692-693 a partition (16,624 flops), 16 x 697-698 at the top (11,159 flops), 96 partition chains passed through; balance 0.14% | r12, check-scan | met |
-| Scan shift simulation | every chain of each final netlist, in and out | 24 and 112 chains, 0 mismatches; a cut chain fails | r12, scan-sim | met |
-| Four-state reset (R5) | no control output unknown after reset | passes on RTL and netlist, three reset orders | r12, reset-xcheck | met |
-| Read latency | at most 7 cycles from the first cycle of pc_req_valid | 7 on the routed netlist (1,828 reads); 6 in the workload | r12, read-latency; sign-off bench | met |
-| March C- under TAP control | all 29 SRAMs pass on the final netlists | BISTSTAT done, no fail bit | r12, march-tap | met |
-| Equivalence | each level's last netlist equal to its RTL, in CI | both proved: the partition by search (39.8 s), the top by replaying its kept certificate (4.5 s; its search ends without an answer in about two runs of three); a changed gate is found at the partition (exit 1) and the top's certificate is refused on a changed gate (exit 2) | r13 CI replica of 718b1c1 (r12's layouts), make equiv | met |
-| Router DRC | none | 0 markers at both levels; sign-off drc passes | r12 | met |
-| Coverage | 90% of lines and branches | partition 100% / 99.4%; top 100% / 100% | r12 sign-off coverage | met |
-| Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 95.0%; top 90.0% and 85.0% | r12 sign-off mutants | met |
-| Throughput | slots_per_tone at most 72 | 72 at both levels | r12 sign-off bench | met |
-| Power at the workload | | partition 92.47 mW; top 433.6 mW for the block (SS, estimates: the SRAM view is typical-only) | r12 sign-off power | measured |
+| Channels between partitions | at most 12 um, free of cells | 9.99 um, no rows, no cells | r14, check-channels | met |
+| Scan chains | 24 a partition, 16 top, within 2%, lockups at ends and tree changes | 24 x 692-693 a partition (16,624 flops), 16 x 697-698 at the top (11,159 flops), 96 partition chains passed through; balance 0.14% | r14, check-scan | met |
+| Scan shift simulation | every chain of each final netlist, in and out | 24 and 112 chains, 0 mismatches; a cut chain fails | r14, scan-sim | met |
+| Four-state reset (R5) | no control output unknown after reset | passes on RTL and netlist, three reset orders | r14, reset-xcheck | met |
+| Read latency | at most 7 cycles from the first cycle of pc_req_valid | 7 on the routed netlist (1,828 reads); 6 in the workload | r14, read-latency; sign-off bench | met |
+| March C- under TAP control | all 29 SRAMs pass on the final netlists | BISTSTAT done, no fail bit | r14, march-tap | met |
+| Equivalence | each level's last netlist equal to its RTL, in CI | both proved: the partition by search (43.9 s), the top by replaying its kept certificate, made again for r14's netlist (4.9 s); a changed gate is found at the partition (exit 1) and the top's certificate is refused on a changed gate (exit 2); sign-off's own equiv passes | r14, make equiv; r14 sign-off | met |
+| Router DRC | none | 0 markers at both levels; sign-off drc passes | r12 (partition), r14 | met |
+| Coverage | 90% of lines and branches | partition 100% / 99.4%; top 100% / 100% | r12 (partition), r14 sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 95.0%; top 90.0% and 85.0% | r12 (partition), r14 sign-off mutants | met |
+| Throughput | slots_per_tone at most 72 | 72 at both levels | r12 (partition), r14 sign-off bench | met |
+| Power at the workload | | partition 92.47 mW; top 434.0 mW for the block (SS, estimates: the SRAM view is typical-only) | r12 (partition), r14 sign-off power | measured |
 | CI | the flow through detailed routing at every level, eqcheck, coverage; aim 30 min, at most 180 | 53.5 minutes (3,208 s) in a clean replica of `.ci/run` at commit f1d6a40; CI of r12's landing (7a57c28) failed after 5,584 s on the top's equivalence search, since replaced (runs/r13_ci_and_release.rst) | r13 CI replica | within the limit, over the aim |
 | Cells | 62,000 a partition, 25,000 top (plan: 33,000 top, doc/plan.rst) | partition 66,723 synthesized; top 32,828 synthesized | r12 sign-off size | over the partition's figure, see doc/plan.rst |
 
 ## Open items
 
-Each row of [signoff/pending](signoff/pending) is an open item:
+[signoff/pending](signoff/pending) is empty: no sign-off or own check fails at
+either level. Open for release 1.1:
 
-- **Top IR drop in sign-off** (csx_top:ir:drop/VDD and VSS, `tool:`): 2.30%
-  and 2.77% against the top's 1.9% share (r12). The analysis draws each
-  partition's whole current at one node at the centre of its outline, though
-  the partition's view lists every M6 strap as a pin and the top lands its M7
-  vias on them; tried again with the command's version 1.6d in r12 and again
-  in r13 (2.303% and 2.768%, the same node), the same.
-  `make check-ir-pins` stands in: it adds back the pin metal from sign-off's
-  own segment currents and takes the worst M6-M7 via at each partition's pins,
-  and reads 1.86% (VDD) and 1.85% (VSS), under the share by 0.04 points. It
-  leaves out any current that the solver would spread differently inside the
-  partition.
-- **check-ir** (`tool:`): the sum of both levels at 1.25 times the workload
-  power takes the top's figure from sign-off's ir, 3.87% against 3%; with
-  check-ir-pins' figure the sum is 2.74% and 2.72%.
+- The top's `--release` run, `make handoff` and `make handoff-check` on r14's
+  layouts, and one `make signoff` from a clean checkout, were not run
+  (runs/r14_top_grid.rst, "Not run").
+- The top's global route still ends over the adjusted capacity before detailed
+  routing (84 tracks on 84 gcell edges at first, 134 on 134 after the repair at
+  global route, every edge with free tracks; the detailed router left no
+  marker). The overflow lies in two kinds of column: at the directory SRAM's
+  west face, where all its pins lie (x = 304.4 um, y = 23 to 38 um), and over
+  u_part1's pin groups near x = 201.8 um in both strips, with single edges near
+  u_part1's midline (x = 245.1 um). No fix was made in r14.
 
 Weaknesses that no check fails:
 
-- The top's drop at the partitions' pins (check-ir-pins) passes by 0.04
-  points. Wider M8 straps took it to 1.63% and 1.46%, but moved the placement
-  and with it the tree builder's tree (registers at 480 to 510 ps, flat setup
-  -11.4 ps on tx_tdata; trials t2 and t4 of r12).
-- The top's tree comes from the tree builder, whose result follows small
-  changes of placement: on r11's placement its registers stand at 358 ps at
-  the tree stage, on two others at 484 and 490 ps. The register branches'
-  delay (flow/lib/block_clock.tcl) balances the levels on any of them, but the
-  insertion is the tree builder's.
+- The top's tree depth rests on the tree builder's choices, which follow small
+  changes: on r14's placement it put its own root 210 um east of the clock
+  port (18 levels, registers at 540 ps at the tree stage), and with the root
+  placed by the flow it built 17 levels when the APB clock's port came first in
+  its list and 12 levels (371 ps) when the root's net came first. The flow
+  fixes the place and the order; the depth is still the tool's. On the deep
+  tree the register branches' delay balanced the levels (registers 561.6 ps,
+  partitions' registers 547.5 ps) and setup held, but sign-off's 5% derate on
+  the longer insertion took hold at FF to -6.4 ps on pc_req_index, whose
+  setup at SS had 9 to 13 ps, so no buffer could mend it.
+- Skew across the hierarchy is 100.1 ps at SS against 120 (57.0 in r12), and
+  the top's hold buffers are 6.39% of cell area against 7% (4.39% in r12).
+- The APB registers behind the clock mux get their own tree in a second pass,
+  not balanced with the core tree: in shift they stand about 45 ps after the
+  core registers (worst hold in shift at FF +3.6 ps, u_apb.wdata_q[0] to
+  u_regs.wdata_q[0]).
+- check-ir-pins leaves out the pin metal between each midpoint and its via,
+  which sign-off counts; on r14's grid a via stands on each VSS midpoint, and
+  the check now reads such a via as the midpoint's own node (0.032 um apart
+  at most).
 - The top's equivalence search is a race between its threads: on r12's
   netlist six searches side by side gave two proofs and four runs without an
   answer, and one such run failed CI (r13). CI therefore replays a certificate
@@ -136,11 +142,10 @@ Weaknesses that no check fails:
   the partition's input port registers and 16 ps at the top's rx_ registers
   (sign-off later), on the same SPEF. The routed port step (flow/lib/eco.tcl)
   covers this with floors measured on these layouts (10 ps partition, 20 ps
-  top), not by a shared timing model, so a changed tree can move the figures.
+  top), not by a shared timing model, so a changed tree can move the figures
+  (r14: the deep tree took the rx_ and ch_data port registers to -6.2 ps).
 - The top's placed and routed slack moves by tens of ps with small changes of
   the partition's views, since placement is timing-driven with them.
-- The top's global route ended with 65 tracks over on 65 gcell edges before
-  detailed routing, which left no marker (r12).
 - The equivalence proofs, the scan shift and the gate-level simulations ran on
   zero-delay netlists.
 - The SLVT cells' simulation models are the RVT models renamed.
