@@ -253,4 +253,7 @@ Not run
 - One ``make signoff`` from a clean checkout. The runs above stand for it: the partition's
   release run of r12 on a layout that r14 rebuilt byte for byte, and the top's recording run of
   r14.
-- A CI replica of the landing.
+
+A clean replica of ``.ci/run`` (fresh clone of commit f52bdb8, empty HOME and build/) passed in
+3,246 s (54.1 minutes). It rebuilt the top's netlist with the same sha256 (7bb474111ec6), and its
+equivalence job accepted the kept certificate in 8.2 s.

@@ -87,7 +87,7 @@ is the level's whole `signoff run`, "check-NAME" the project's own check
 | Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 95.0%; top 90.0% and 85.0% | r12 (partition), r14 sign-off mutants | met |
 | Throughput | slots_per_tone at most 72 | 72 at both levels | r12 (partition), r14 sign-off bench | met |
 | Power at the workload | | partition 92.47 mW; top 434.0 mW for the block (SS, estimates: the SRAM view is typical-only) | r12 (partition), r14 sign-off power | measured |
-| CI | the flow through detailed routing at every level, eqcheck, coverage; aim 30 min, at most 180 | 53.5 minutes (3,208 s) in a clean replica of `.ci/run` at commit f1d6a40; CI of r12's landing (7a57c28) failed after 5,584 s on the top's equivalence search, since replaced (runs/r13_ci_and_release.rst) | r13 CI replica | within the limit, over the aim |
+| CI | the flow through detailed routing at every level, eqcheck, coverage; aim 30 min, at most 180 | 54.1 minutes (3,246 s) in a clean replica of `.ci/run` at commit f52bdb8, which rebuilt the top's netlist (7bb474111ec6) and replayed its certificate | r14 CI replica | within the limit, over the aim |
 | Cells | 62,000 a partition, 25,000 top (plan: 33,000 top, doc/plan.rst) | partition 66,723 synthesized; top 32,828 synthesized | r12 sign-off size | over the partition's figure, see doc/plan.rst |
 
 ## Open items
