@@ -6,6 +6,7 @@ include tests/scan/scan.mk
 include tests/gate/gate.mk
 include checks/checks.mk
 include handoff/handoff.mk
+include flow/csx_top/trials/trials.mk
 
 L ?= 3
 OUT = build/ci
