@@ -5,8 +5,10 @@ Reads a trial folder of flow/lib/groute_trial.tcl (or the groute stage's files w
 --report): the router's log for its closing overflow line, the congestion report for each edge
 over capacity, and the guides for the demand of each horizontal layer on those edges. Prints
 the overflow, the columns that hold it (by strip: S below the partitions, N above them) and the
-mean demand of M2, M4 and M6 on the listed edges. Any line or section that it cannot read makes
-it exit 1.
+mean demand of M2, M4 and M6 on the listed edges. With --def (the database's DEF), it also sorts
+the nets that the report names on those edges: how many reach a partition's pin, and the median
+span in x of their cells' and ports' places. Any line or section that it cannot read makes it
+exit 1.
 """
 import argparse
 import collections
@@ -60,12 +62,45 @@ def demand(guide):
     return dem
 
 
+def nets(report, def_file):
+    text = open(def_file).read()
+    try:
+        comp = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+        pins = text[text.index("\nPINS"):text.index("END PINS")]
+        body = text[text.index("\nNETS"):text.index("END NETS")]
+    except ValueError:
+        fail(f"{def_file}: COMPONENTS, PINS or NETS missing")
+    place = {m.group(1): (int(m.group(2)), int(m.group(3)))
+             for m in re.finditer(r"- (\S+) \S+ [^;]*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", comp)}
+    port = {m.group(1): (int(m.group(2)), int(m.group(3)))
+            for m in re.finditer(r"- (\S+) \+ NET [^;]*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", pins)}
+    conn = {m.group(1): re.findall(r"\( (\S+) (\S+) \)", m.group(2))
+            for m in re.finditer(r"- (\S+)((?:\s+\( \S+ \S+ \))+)", body)}
+    names = set(re.findall(r"net:(\S+)", open(report).read()))
+    spans = []
+    partition = 0
+    for name in names:
+        if name not in conn:
+            fail(f"net {name} of the report is not in {def_file}")
+        points = [port[pin] if inst == "PIN" else place[inst] for inst, pin in conn[name]
+                  if (inst == "PIN" and pin in port) or inst in place]
+        if any(re.fullmatch(r"u_part\d", inst) for inst, _ in conn[name]):
+            partition += 1
+        if len(points) > 1:
+            xs = [p[0] for p in points]
+            spans.append((max(xs) - min(xs)) / 1000)
+    spans.sort()
+    print(f"nets on those edges: {len(names)}, {partition} reaching a partition's pin; median span in x"
+          f" {spans[len(spans) // 2]:.1f} um, {sum(1 for x in spans if x > 50)} over 50 um")
+
+
 def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("folder", nargs="?")
     ap.add_argument("--log")
     ap.add_argument("--report")
     ap.add_argument("--guide")
+    ap.add_argument("--def", dest="def_file")
     a = ap.parse_args()
     log = a.log or f"{a.folder}/log"
     report = a.report or f"{a.folder}/congestion.rpt"
@@ -94,6 +129,8 @@ def main():
             print("mean guides on the horizontal edges over capacity: "
                   + ", ".join(f"{layer} {sums[layer] / len(hot):.1f}" for layer in ("M2", "M4", "M6"))
                   + f"; mean capacity {sum(i[1] for i in hot) / len(hot):.1f}")
+    if a.def_file:
+        nets(report, a.def_file)
 
 
 if __name__ == "__main__":

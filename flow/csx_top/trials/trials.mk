@@ -10,4 +10,4 @@ groute-trial-%: build/csx_top/cts.odb flow/lib/groute_trial.tcl flow/csx_top/con
 	FLOW_FAST_LIBS="$(call corner_libs,FF) $(MACRO_LIBS_csx_top) $(FAST_VIEW_LIBS_csx_top)" \
 	GROUTE_TRIAL="$(call groute_trial_script,$*)" GROUTE_TRIAL_OUT=build/csx_top/trials/$* \
 	$(PNR) flow/lib/groute_trial.tcl > build/csx_top/trials/$*/log 2>&1
-	python3 flow/csx_top/congestion.py build/csx_top/trials/$* | tee build/csx_top/trials/$*/summary.txt
+	python3 flow/csx_top/congestion.py build/csx_top/trials/$* --def build/csx_top/cts.def | tee build/csx_top/trials/$*/summary.txt
