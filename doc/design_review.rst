@@ -215,4 +215,5 @@ FF (r11 missed setup at SS by 13.6 ps on the ``pc_`` inputs).
        5.4 um pitch and M9 at 23 pitches to the partition pitch, one grid for
        each partition (plan, "Power grid"); the clock tree's root placed above
        the clock port for the placement that the new grid gives.
-     - r14 sign-off ir and slack, check-ir, check-ir-pins
+     - r14 sign-off (recording run) and r15 sign-off (release run) ir and
+       slack, check-ir, check-ir-pins

@@ -17,7 +17,11 @@ run", section "Release run"). A figure that r11 did not measure again keeps its
 old run name, and the text says so. Figures marked r12 come from the runs at
 commit ed460df, which changed the top alone (run record "r12: flat timing, the
 top's grid, and the final runs", section "Final layouts"); the top's figures
-marked r11 are those of the earlier top. The figures change with the layout. Power,
+marked r11 are those of the earlier top. Figures marked r14 come from the
+top's recording run on the layouts of commit c2e1e27, which are release 1.1;
+r15's release run of the top on the same layouts read the same figures, and
+release 1.1's hand-off views (run r15 in the manifest) were made from them
+(run record "r15: release 1.1"). The figures change with the layout. Power,
 IR drop and timing at the SRAM pins rest on the kit's typical-only
 fakeram_256x128 view and are estimates.
 

@@ -252,13 +252,24 @@ over capacity at its end, DRC the detailed router's markers.
      - 134
      - 0
      - 137,069
+   * - r15
+     - b1076a2
+     - both
+     - r14's GDS: the top's release run (SIGNOFF PASS); a clean sign-off of both levels
+     - sign-off met
+     - \-
+     - sign-off +3.6
+     - 84 first route (trials 35 to 116)
+     - 0
+     - 137,069
 
 Area is the design area of the placed level (cells and macros; the top counts
 the partitions as macros). A WNS of 0.0 means that no endpoint fails.
 
 runs/signoff.csv holds the figures of the final whole sign-off runs of both
-levels (the partition's from r11, whose database r12 keeps; the top's from r12's
-recording run); `signoff run signoff/NAME.toml --record` writes it.
+levels (the partition's from r11, whose database r12 keeps; the top's from r14's
+recording run; r15's clean sign-off recorded both again with the same figures);
+`signoff run signoff/NAME.toml --record` writes it.
 
 Records: r01 first synthesis, r02 first placement, r03 scan and repair, r05 the
 top's placed timing (r05 and r06), r07 a clock-tree trial on the partition,
@@ -283,3 +294,7 @@ top's release run on r12's layouts.
 r14 (runs/r14_top_grid.rst) covers sign-off's IR model read from its own files, the top's grid
 drawn for it (estimate, trials, final figures), the clock tree's root placed for the new
 placement, and the top's recording run (SIGNOFF PASS).
+
+r15 (runs/r15_release.rst) covers release 1.1: the top's release run on r14's layouts, one whole
+sign-off from a clean clone, the hand-off views and their check, and the trials on the top's
+overflow at global route.

@@ -11,59 +11,74 @@ four copies of a hardened partition (`csx_part`, L = 3 rotators each) and a top
 
 ![Routed top level](runs/csx_top_final.png)
 
-Both levels give SIGNOFF PASS in their whole `signoff run`: the partition
-under the release bars (r12, a layout that r14 rebuilt byte for byte), and the
-top in its recording run (r14, on the layout of commit c2e1e27). The top's `--release`
-run and the hand-off views of release 1.1 have not been made yet, so release
-1.1 is not cut (see "Release 1.1" below). Every own check passes on the same
-layouts.
+Both levels give SIGNOFF PASS under the release bars: the partition in its
+release run of r12 (a layout that r14, and a clean clone in r15, rebuilt byte
+for byte) and the top in its release run of r15, on the layout of commit
+c2e1e27. That layout is release 1.1 (see "Release 1.1" below). One `make signoff`
+from a clean clone rebuilt both levels to the same files and gave the same
+verdicts.
+Every own check passes on the same layouts. The top's global route still ends
+over the adjusted capacity before detailed routing (see "Open items").
 
 The RTL is frozen at commit 4edd4c3 (doc/plan.rst, "RTL freeze"): from then on
 an RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
-## Release 1.1 (r14)
+## Release 1.1 (r14, r15)
 
-r14 redrew the top's supply grid for the way sign-off feeds the partitions:
-the command's analysis joins each partition's node to the midpoint of every M6
-pin, so each partition's current enters the top's grid along its pins'
-midline. The top's grid now has a VSS strap on each midline with a VDD strap
-beside it, M8 at the pins' 5.4 um pitch and M9 at 23 pitches to the partition
-pitch (doc/plan.rst, "Power grid"). The new placement got a clock tree 18 levels
-deep from the tree builder, so the top's tree now starts from a root buffer
-placed above the clock port (flow/csx_top/settings.tcl). The record is
-[runs/r14_top_grid.rst](runs/r14_top_grid.rst).
+Release 1.1 is the layout built at commit c2e1e27; commit b1076a2 and every
+later commit build the same layout (no file that a layout stage reads has
+changed since). r14 redrew the top's supply grid for the way sign-off feeds the
+partitions: the command's analysis joins each partition's node to the midpoint
+of every M6 pin, so each partition's current enters the top's grid along its
+pins' midline. The top's grid now has a VSS strap on each midline with a VDD
+strap beside it, M8 at the pins' 5.4 um pitch and M9 at 23 pitches to the
+partition pitch (doc/plan.rst, "Power grid"). The new placement got a clock
+tree 18 levels deep from the tree builder, so the top's tree now starts from a
+root buffer placed above the clock port (flow/csx_top/settings.tcl). The
+records are [runs/r14_top_grid.rst](runs/r14_top_grid.rst) and
+[runs/r15_release.rst](runs/r15_release.rst).
 
-- Signed off: csx_part (SIGNOFF PASS under the release bars, r12; r14 rebuilt
-  it to the same netlist, sha256 837453248b9e, and the same GDS) and csx_top
-  (SIGNOFF PASS in its recording run, 29 checks, 5,369 s, on the layout of
-  commit c2e1e27, whose netlist, sha256 7bb474111ec6, a rebuild in a second
-  checkout reproduced).
-- Not yet run for release 1.1: the top's `--release` run, `make handoff` and
-  `make handoff-check`, and one `make signoff` from a clean checkout (the
-  partition's run of r12 and the top's of r14 stand for it).
+- Signed off under the release bars: csx_part (SIGNOFF PASS, r12's release
+  run, on the partition that r14 and r15 rebuilt to the same netlist, sha256
+  837453248b9e, and the same GDS) and csx_top (SIGNOFF PASS, r15's release run,
+  30 checks, record 17 of 17 against r14's recording run, 6,948 s; netlist
+  sha256 7bb474111ec6).
+- One whole sign-off from a clean checkout: `make signoff SIGNOFF_FLAGS=--record`
+  in a fresh clone of commit b1076a2 rebuilt both levels to the same files
+  (every final netlist, DEF, GDS and SPEF of the same sha256), gave SIGNOFF
+  PASS at both levels (partition 27 checks, top 28; lock had nothing to compare
+  outside the working checkout) and passed every own check, scan-sim, the gate
+  checks and `make equiv` (3 h 55 min beside the release run).
+- Hand-off views: `make handoff HANDOFF_RUN=r15` wrote 42 views into
+  build/handoff with a manifest naming the commit and run of each, and
+  `make handoff-check` found all 24 figures (each level, mode and corner's worst
+  setup and hold) equal to sign-off's (0.000 ps apart); its fault case fails as
+  it must. The views and their use are described in doc/integration.rst.
+- `make release` was not run as one command: its steps ran as above, the
+  clean sign-off with `--record` in a fresh clone and the top's `--release` run
+  and the hand-off in the working checkout on the same layout, side by side to
+  fit the session. The partition's `--release` run is r12's.
 - Release 1.0 is the layout built at commit 428da06 (runs/r11_release.rst);
   r12 and r13 are recorded in runs/r12_flat_and_grid.rst and
   runs/r13_ci_and_release.rst.
-- Hand-off views: `make handoff` writes them into build/handoff from the final
-  layouts, with a manifest naming the commit and run of each view; the views
-  and their use are described in doc/integration.rst. `make handoff-check`
-  compares a plain timer session on them with sign-off's worst setup and hold
-  (all 24 figures within 0.001 ps on r12's views).
 
 ## Targets and measured results
 
-Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures named r14 come
+Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures named r15 come
+from the top's release run on the layouts of commit c2e1e27 and the clean
+sign-off of commit b1076a2, which rebuilt the same layouts; figures named r14
 from the runs on the layouts of commit c2e1e27 (the top's recording run and the
 own checks on both levels); figures named r12 from the runs at commit ed460df,
-whose partition r14 rebuilt unchanged (partition: its release run). "sign-off"
+whose partition r14 and r15 rebuilt unchanged (partition: its release run). "sign-off"
 is the level's whole `signoff run`, "check-NAME" the project's own check
 (`make check-NAME`) on the same layouts.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed, record 17 of 17 | r12 sign-off (release run) | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (recording run, 5,369 s); the `--release` run not yet made | r14 sign-off (recording run) | met (release run open) |
+| Whole sign-off from a clean checkout | SIGNOFF PASS at both levels, every own check passes | `make signoff` in a fresh clone of b1076a2: SIGNOFF PASS at both levels, every own check passes, exit 0 (14,107 s) | r15 clean sign-off | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks passed, record 17 of 17 (6,948 s) | r15 sign-off (release run) | met |
 | Setup at SS, every mode | 709 ps | partition +2.5 ps; top 0.0 ps (met; u_packer.tone_queue to a scan lockup latch) | r12 (partition), r14 sign-off (top) | met |
 | Hold at SS, TT and FF, every mode | 0 or more | partition +0.9 ps; top +3.6 ps (FF, shift, u_apb.wdata_q[0] to u_regs.wdata_q[0]), +4.9 ps in func | r12 (partition), r14 sign-off (top) | met |
 | Flat timing across the hierarchy | every mode at SS and FF | met in func, shift and bist at SS and FF: setup 0.0 ps, hold +17.0 ps at SS and +2.3 ps at FF (shift) | r14, check-flat | met |
@@ -87,24 +102,27 @@ is the level's whole `signoff run`, "check-NAME" the project's own check
 | Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 95.0%; top 90.0% and 85.0% | r12 (partition), r14 sign-off mutants | met |
 | Throughput | slots_per_tone at most 72 | 72 at both levels | r12 (partition), r14 sign-off bench | met |
 | Power at the workload | | partition 92.47 mW; top 434.0 mW for the block (SS, estimates: the SRAM view is typical-only) | r12 (partition), r14 sign-off power | measured |
-| CI | the flow through detailed routing at every level, eqcheck, coverage; aim 30 min, at most 180 | 54.1 minutes (3,246 s) in a clean replica of `.ci/run` at commit f52bdb8, which rebuilt the top's netlist (7bb474111ec6) and replayed its certificate | r14 CI replica | within the limit, over the aim |
+| CI | the flow through detailed routing at every level, eqcheck, coverage; aim 30 min, at most 180 | 54.1 minutes (3,246 s) in a clean replica of `.ci/run` at commit f52bdb8, which rebuilt the top's netlist (7bb474111ec6) and replayed its certificate; 64.9 minutes (3,896 s) at commit 016eb7f, beside a whole sign-off run | r14 and r15 CI replicas | within the limit, over the aim |
 | Cells | 62,000 a partition, 25,000 top (plan: 33,000 top, doc/plan.rst) | partition 66,723 synthesized; top 32,828 synthesized | r12 sign-off size | over the partition's figure, see doc/plan.rst |
 
 ## Open items
 
 [signoff/pending](signoff/pending) is empty: no sign-off or own check fails at
-either level. Open for release 1.1:
+either level. Open:
 
-- The top's `--release` run, `make handoff` and `make handoff-check` on r14's
-  layouts, and one `make signoff` from a clean checkout, were not run
-  (runs/r14_top_grid.rst, "Not run").
 - The top's global route still ends over the adjusted capacity before detailed
-  routing (84 tracks on 84 gcell edges at first, 134 on 134 after the repair at
-  global route, every edge with free tracks; the detailed router left no
-  marker). The overflow lies in two kinds of column: at the directory SRAM's
-  west face, where all its pins lie (x = 304.4 um, y = 23 to 38 um), and over
-  u_part1's pin groups near x = 201.8 um in both strips, with single edges near
-  u_part1's midline (x = 245.1 um). No fix was made in r14.
+  routing: 84 tracks on 84 gcell edges at the first route, 134 on 134 after the
+  repair at global route. Every such edge still has free tracks, and the
+  detailed router left no marker. At the first route all of them are horizontal edges in the
+  strips above and below the partitions, where long two-pin nets run along the
+  strips (median span 89 um), among them the partitions' read-data buses on
+  their way to the OR gates near the die's middle and the cin_data bus to all
+  four partitions. Five trials at global route (`make groute-trial-NAME`, less
+  reserve on M2 or M4, more rounds, fewer via stacks in the strips) and one
+  through synthesis (the read-data chain kept as written) gave 35 to 116
+  tracks, none 0; the router ends its rounds once no edge lacks a real track
+  (runs/r15_release.rst, "Global routing before detailed routing"). No fix is
+  in the layout of release 1.1.
 
 Weaknesses that no check fails:
 
@@ -148,6 +166,11 @@ Weaknesses that no check fails:
   the partition's views, since placement is timing-driven with them.
 - The equivalence proofs, the scan shift and the gate-level simulations ran on
   zero-delay netlists.
+- The hand-off's GDS and SPEF views carry the date they were written (the GDS
+  in its library and structure records, the SPEF in its `*DATE` line), so two
+  hand-offs of the same layout differ in those bytes: r15's two hand-offs had
+  the same sha256 for the other 34 views and equal GDS and SPEF once the dates
+  were left out.
 - The SLVT cells' simulation models are the RVT models renamed.
 - The partition bench catches 26 of 30 mutants over all modules, exactly the
   bar. The four survivors cannot be caught from the partition's ports
@@ -182,7 +205,10 @@ signoff/pending lists it. Each stage of the flow reruns only when the content of
 its inputs changes. `make signoff` runs the layout, the whole `signoff run` of
 each level and all the project's own checks; it runs outside CI. `make release
 HANDOFF_RUN=NAME` runs `make signoff` with `--record`, then each level's
-`signoff run --release`, then `make handoff`.
+`signoff run --release`, then `make handoff`. `make groute-trial-NAME` routes
+the top's clock-tree database once more with flow/csx_top/trials/NAME.tcl
+(`base` for none) and summarises where the edges over capacity lie; no stage
+reads it.
 
 The project needs the `signoff` command, which is the project's sign-off, and
 the synthesis, layout, simulation and equivalence tools named in
@@ -197,7 +223,7 @@ tools/ as step hooks, and tools/ alone names the tools.
 | model/ | the bit-exact reference model, the schedule generator and the vector generator |
 | tests/ | generated test vectors, and the scan and gate-level simulation makefiles |
 | constraints/ | SDC by level and mode (func, shift, bist) |
-| flow/ | the layout flow's Tcl library and the per-level floorplan, pin, macro, grid, bump and settings scripts |
+| flow/ | the layout flow's Tcl library, the per-level floorplan, pin, macro, grid, bump and settings scripts, and the top's global-route trials |
 | checks/ | the project's own checks of targets that sign-off does not measure |
 | signoff/ | sign-off configuration, the locked limits, the generated bump points and the pending list |
 | tools/ | the tools' commands, the synthesis script, the layout tool's hooks and the equivalence jobs |
