@@ -152,10 +152,13 @@ SS by 10 ps, and the comparison failed as it must::
 Global routing before detailed routing
 --------------------------------------
 
-The top's global route ends over the adjusted capacity before detailed routing: 84 tracks on 84
-gcell edges at the first route of the groute stage, 134 on 134 after the repair at global route
-(layer adjustments 0.3 on M2 and M3, 0.15 on M4 to M7). The router's closing line says that every
-one of those edges still has free tracks (GRT-9010), and the detailed router left no marker.
+The top's global route ends over the adjusted capacity before detailed routing (layer
+adjustments 0.3 on M2 and M3, 0.15 on M4 to M7): 84 tracks on 84 gcell edges at the first route
+of the groute stage and 134 on 134 after its repair, and 146 tracks on 143 edges in the global
+route that the detailed-routing stage makes again from the saved placement
+(flow/lib/droute.tcl), from which detailed routing starts. r14's record gave only the first
+two. The router's closing line says that every one of those edges still has free tracks
+(GRT-9010), and the detailed router left no marker.
 
 ``make groute-trial-NAME`` (flow/csx_top/trials/trials.mk, flow/lib/groute_trial.tcl) routes the
 tree stage's database once more with one change and summarises the result
@@ -218,6 +221,14 @@ Trials, each from the same database (first route only):
      - M2 and M3 keep back 20% in place of 30%
      - 35 (35)
      - as adjust_m4
+   * - adjust_both
+     - M2 and M3 keep back 20%, M4 to M7 10%
+     - 2 (2)
+     - nearly none: the two reserves together hold the count
+   * - stacks_adjust
+     - stacks_all with adjust_m2
+     - 31 (31)
+     - fewer than either alone, not none
    * - stacks_all
      - the rail-to-M5 via stacks taken away in both strips
      - 48 (48)
@@ -237,10 +248,48 @@ Trials, each from the same database (first route only):
 Reading: no single change measured here removes the overflow. The count falls with less
 reserve or fewer via stacks, and rises or falls by tens of tracks with any change of the
 placement, because the router ends its rounds as soon as no edge lacks a real track, not when
-the adjusted capacity is met. The trials' files are committed (flow/csx_top/trials/); the chain
-trial is the one exception, since it changes the synthesis script: its single added line is the
-one quoted in the table. None of these changes went into the layout of release 1.1, which is the
-layout of r14. Global routing of that layout still ends over the adjusted capacity before
+the adjusted capacity is met. Only the two reserves lowered together (adjust_both) came near 0.
+The trials' files are committed (flow/csx_top/trials/); the chain trial is the one exception,
+since it changes the synthesis script: its single added line is the one quoted in the table.
+
+adjust_both through the whole top flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a scratch clone of commit 198b9e8 with r14's build copied in, flow/csx_top/settings.tcl was
+given ``route_adjustments {M2-M3 0.2 M4-M7 0.10}`` and ``make final-csx_top`` run. The stages
+up to the tree rebuilt the same placement and tree (same DEF files), so only routing changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.1 (0.3 / 0.15)
+     - trial (0.2 / 0.10)
+   * - groute stage: first route / after its repair
+     - 84 / 134 tracks
+     - 2 / 87 tracks
+   * - the detailed-routing stage's global route, before detailed routing
+     - 146 tracks on 143 edges
+     - 4 tracks on 4 edges
+   * - detailed router's markers
+     - 0
+     - 0
+   * - the flow's own final report: setup, worst hold at SS (clk_core)
+     - -1.0 ps, 14.4 ps
+     - 0.0 ps, 13.8 ps
+   * - final netlist sha256
+     - 7bb474111ec6
+     - 2f896707af16
+
+``signoff run signoff/csx_top.toml --only slack,electrical,clocks`` on the trial's layout (own
+``--out``): electrical passed (19 of 19); slack passed 62 of its 63 items, every hold item among
+them, and failed setup in func at SS by 5.75 ps on one endpoint of 24,994
+(u_packer.send_index[0] to the ce_in pin of a packer SRAM), which an ECO would have to mend. The
+clocks check was stopped unfinished, to keep the machine for this record.
+
+The trial does not reach 0 either, and it changes the top's netlist, so the equivalence
+certificate would have to be made again and the whole top sign-off run again. It is not in
+release 1.1: global routing of release 1.1's layout still ends over the adjusted capacity before
 detailed routing, which is open (README, "Open items").
 
 Not tried: fewer rail-to-M5 stacks in the strips together with a placement that keeps cells off

@@ -111,18 +111,23 @@ is the level's whole `signoff run`, "check-NAME" the project's own check
 either level. Open:
 
 - The top's global route still ends over the adjusted capacity before detailed
-  routing: 84 tracks on 84 gcell edges at the first route, 134 on 134 after the
-  repair at global route. Every such edge still has free tracks, and the
-  detailed router left no marker. At the first route all of them are horizontal edges in the
-  strips above and below the partitions, where long two-pin nets run along the
-  strips (median span 89 um), among them the partitions' read-data buses on
-  their way to the OR gates near the die's middle and the cin_data bus to all
-  four partitions. Five trials at global route (`make groute-trial-NAME`, less
-  reserve on M2 or M4, more rounds, fewer via stacks in the strips) and one
-  through synthesis (the read-data chain kept as written) gave 35 to 116
-  tracks, none 0; the router ends its rounds once no edge lacks a real track
-  (runs/r15_release.rst, "Global routing before detailed routing"). No fix is
-  in the layout of release 1.1.
+  routing: 84 tracks on 84 gcell edges at the groute stage's first route, 134
+  after its repair, and 146 on 143 in the detailed-routing stage's own global
+  route, from which detailed routing starts. Every such edge still has free
+  tracks, and the detailed router left no marker. At the first route all of
+  them are horizontal edges in the strips above and below the partitions,
+  where long two-pin nets run along the strips (median span 89 um), among them
+  the partitions' read-data buses on their way to the OR gates near the die's
+  middle and the cin_data bus to all four partitions. Seven trials at global
+  route (`make groute-trial-NAME`: less reserve on M2, M4 or both, more rounds,
+  fewer via stacks in the strips) and one through synthesis (the read-data
+  chain kept as written) gave 2 to 116 tracks, none 0; the router ends its
+  rounds once no edge lacks a real track. The best, both reserves lowered (0.2
+  on M2 and M3, 0.10 on M4 to M7), taken through the whole top flow in a
+  scratch clone, left 4 tracks before detailed routing, 0 router markers, and
+  one setup miss of 5.75 ps at sign-off (func, SS). No fix is in the layout of
+  release 1.1 (runs/r15_release.rst, "Global routing before detailed
+  routing").
 
 Weaknesses that no check fails:
 
