@@ -259,7 +259,7 @@ over capacity at its end, DRC the detailed router's markers.
      - sign-off met
      - \-
      - sign-off +3.6
-     - 84 first route (trials 35 to 116)
+     - 84 first route, 146 before detailed routing (trials 2 to 116)
      - 0
      - 137,069
 
