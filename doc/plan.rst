@@ -776,6 +776,15 @@ partitions' compressed words), and the south strip about 400 (the passing gather
 bus and the broadcast). The north cut then takes just over half of the M4 and M6
 tracks together, which global routing judges at each layout.
 
+As built, synthesis joins each bit of the read gather into one OR4 beside the
+gather register, which stands below partition 2, so the words of partitions 0
+and 1 both cross the middle of the south strip (768 wires where the chain has
+384). With the strips' via stacks and the routing reserves, every layout so far
+ends its global route a few tracks over the adjusted capacity in both strips.
+Keeping the chain's links as gates at their partitions removed the south
+strip's share in a trial, but the clock tree built on that placement was 8 to
+19 levels deep (runs/r16_overflow.rst), so release 1.1 keeps the OR4 join.
+
 Power grid
 ----------
 

@@ -262,6 +262,16 @@ over capacity at its end, DRC the detailed router's markers.
      - 84 first route, 146 before detailed routing (trials 2 to 116)
      - 0
      - 137,069
+   * - r16
+     - 26eb0c5
+     - csx_top
+     - release 1.1 rebuilt byte for byte; ten top-flow trials on the overflow (scratch clones)
+     - trials: -24.1 to 0.0 (flow)
+     - \-
+     - \-
+     - release 1.1: 146 before detailed routing; trials 1 to 6, or edges short of tracks
+     - 0
+     - 137,069
 
 Area is the design area of the placed level (cells and macros; the top counts
 the partitions as macros). A WNS of 0.0 means that no endpoint fails.
@@ -298,3 +308,7 @@ placement, and the top's recording run (SIGNOFF PASS).
 r15 (runs/r15_release.rst) covers release 1.1: the top's release run on r14's layouts, one whole
 sign-off from a clean clone, the hand-off views and their check, and the trials on the top's
 overflow at global route.
+
+r16 (runs/r16_overflow.rst) covers release 1.1 rebuilt on an empty build folder, and the trials
+on the top's overflow before detailed routing: lower reserves, and the read-data OR chain kept by
+synthesis with its links held at the partitions, with the deeper trees that it got.

@@ -115,22 +115,39 @@ either level. Open:
   after its repair, and 146 on 143 in the detailed-routing stage's own global
   route, from which detailed routing starts. Every such edge still has free
   tracks, and the detailed router left no marker. At the first route all of
-  them are horizontal edges in the strips above and below the partitions,
-  where long two-pin nets run along the strips (median span 89 um), among them
-  the partitions' read-data buses on their way to the OR gates near the die's
-  middle and the cin_data bus to all four partitions. Seven trials at global
-  route (`make groute-trial-NAME`: less reserve on M2, M4 or both, more rounds,
-  fewer via stacks in the strips) and one through synthesis (the read-data
-  chain kept as written) gave 2 to 116 tracks, none 0; the router ends its
-  rounds once no edge lacks a real track. The best, both reserves lowered (0.2
-  on M2 and M3, 0.10 on M4 to M7), taken through the whole top flow in a
-  scratch clone, left 4 tracks before detailed routing, 0 router markers, and
-  one setup miss of 5.75 ps at sign-off (func, SS). No fix is in the layout of
-  release 1.1 (runs/r15_release.rst, "Global routing before detailed
-  routing").
+  them are horizontal edges in the strips above and below the partitions.
+  In the south strip the cause is the read-data join: the RTL and the plan
+  write it as an OR chain, each partition ORing its word into one 384-bit bus,
+  but synthesis joins each bit into one OR4 beside the gather register (below
+  u_part2), so the words of u_part0 and u_part1 both cross the strip's middle
+  (768 wires where the chain has 384). In the north strip it is the cin_data
+  broadcast to all four partitions. r15 tried nine changes and r16 sixteen
+  more (ten whole top flows, and six routes of the detailed-routing stage's
+  global route alone; runs/r15_release.rst, "Global routing before detailed
+  routing", and runs/r16_overflow.rst); none reached 0 before detailed
+  routing:
+  - lower reserves keep the placement and tree but leave 1 to 6 tracks, since
+    the router ends its rounds by itself a few tracks above any line (also
+    with 200 rounds allowed); the best, M2 0.15, M3 0.2 and M4 to M7 0.10,
+    left 1 track;
+  - the chain kept by synthesis with each link held below its partition took
+    the first route from 84 tracks to 5 at the release's reserves, but on
+    every netlist with the chain the tree builder ran a trunk of one-load
+    buffers to one end of the die (8 to 19 levels, earliest register 255 to
+    340 ps against 114), whatever the tree options tried, and the repair's
+    buffers then raised the overflow again (6 tracks at best before detailed
+    routing, edges short of real tracks in five of seven trials).
+  A fix needs the chain with a tree built for its placement and work on the
+  north strip; it changes the top's netlist, so its equivalence certificate,
+  the whole sign-off and the release would be made again. No change is in the
+  layout of release 1.1.
+- `make release` has not been run as one command (see "Release 1.1").
 
 Weaknesses that no check fails:
 
+- The partition's global route also ends over its adjusted capacity before
+  detailed routing: 5 tracks on 5 gcell edges (M2 to M6 at 0.25), with no
+  router marker (r16's rebuild of release 1.1). It was not worked on.
 - The top's tree depth rests on the tree builder's choices, which follow small
   changes: on r14's placement it put its own root 210 um east of the clock
   port (18 levels, registers at 540 ps at the tree stage), and with the root
