@@ -122,7 +122,13 @@ and register latency at the tree stage. No trial was taken to sign-off.
      - -187.1 / -108.5 / -17.5
      - 9 to 18, 316 to 575
 
-The tree options of e7, e8, e13 and e14 were tried in the scratch clones' settings only; those
+Four more tree settings were taken to the tree stage only and then stopped: e15 (e9 with at most
+150 um between the tree's cells) and e16 (e6 with the same) got the same trees as e9 and e6
+(8 to 16 and 9 to 18 levels); e17 (e6) and e18 (e9) with the partitions' insertion delay left
+out of the balance got 12 to 13 and 12 to 15 levels with the earliest register at 476 and 473
+ps.
+
+The tree options of e7, e8, e13 to e18 were tried in the scratch clones' settings only; those
 that are the tree builder's own, not OpenROAD's, would go into the flow's hooks in tools/ if
 kept.
 
