@@ -21,7 +21,11 @@ marked r11 are those of the earlier top. Figures marked r14 come from the
 top's recording run on the layouts of commit c2e1e27, which are release 1.1;
 r15's release run of the top on the same layouts read the same figures, and
 release 1.1's hand-off views (run r15 in the manifest) were made from them
-(run record "r15: release 1.1"). The figures change with the layout. Power,
+(run record "r15: release 1.1"). r16's ``make release`` rebuilt the views of
+the same layouts (run r16 in the manifest) after recording and release runs
+that read the same figures again (run record "r16: the top's overflow before
+detailed routing, at its cause", section "make release as one command"). The
+figures change with the layout. Power,
 IR drop and timing at the SRAM pins rest on the kit's typical-only
 fakeram_256x128 view and are estimates.
 

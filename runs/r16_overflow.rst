@@ -5,7 +5,7 @@ r16 took up the open item of release 1.1: the top's global route ends over the a
 before detailed routing (146 tracks on 143 gcell edges in the detailed-routing stage's own global
 route). It ran on a machine whose build folder was empty, so both levels were first rebuilt
 from commit 26eb0c5. No change of r16 is in the layout: release 1.1 stands as it was, and the
-item stays open.
+item stays open. r16 also ran ``make release`` as one command on the rebuilt layouts.
 
 Rebuild of release 1.1
 ----------------------
@@ -26,6 +26,36 @@ in about 35 minutes (its last check, mutants, ended at 1,489 s). The rebuild's l
 that the partition's own global route ends 5 tracks over its adjusted capacity on 5 edges before
 detailed routing (M2 to M6 at 0.25, flow/csx_part/settings.tcl); the issue names only the top,
 and the partition was not changed.
+
+make release as one command
+---------------------------
+
+``make release HANDOFF_RUN=r16 SIGNOFF_CORES=10`` ran in the working checkout on the rebuilt
+layouts (the layout stages had nothing to redo), with nothing else on the machine. It started at
+commit 1ba0afc; acfce80, which changes records only, was committed during the run, and the
+hand-off manifest names it. It exited 0 after 7,017 s. Its verdict lines, in order, with each
+run's last check::
+
+  recording runs (make signoff SIGNOFF_FLAGS=--record)
+  SIGNOFF PASS csx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record   (sdc at 1,062 s)
+  SIGNOFF PASS csx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record           (drc at 2,097 s)
+  then every own check and its fault case, scan-sim, gate-checks and make equiv: exit 0
+  release runs
+  SIGNOFF PASS csx_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults          (record 17 of 17)
+  SIGNOFF PASS csx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                   (drc at 2,031 s, record 17 of 17)
+  make handoff HANDOFF_RUN=r16: 42 views, manifest at commit acfce80
+
+The recording runs wrote runs/signoff.csv again with the same figures (the file is unchanged).
+check-ir read 0.326% for the partition and 1.558% for the top at the workload's power, 2.355%
+for both at 1.25 times; check-ir-pins 1.357% (VDD) and 1.497% (VSS). The top's release run gave setup 0 ps,
+hold +3.6 ps and 434.01 mW, as in r15.
+
+``make handoff-check`` afterwards (7.5 minutes): 24 of 24 figures equal to sign-off's (each
+level, mode and corner's worst setup and hold, 0.000 ps apart); ``make handoff-check-fault``
+found its budget 10 ps off (setup in func at SS -7.536 against 2.464 ps), as it must.
+
+A clean replica of CI (``.ci/run`` in a fresh clone of commit 26eb0c5 with an empty HOME) exited
+0 in 1,974 s (32.9 minutes), beside a top sign-off run that was stopped unfinished to make room for the release run.
 
 Method
 ------

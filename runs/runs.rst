@@ -265,10 +265,10 @@ over capacity at its end, DRC the detailed router's markers.
    * - r16
      - 26eb0c5
      - csx_top
-     - release 1.1 rebuilt byte for byte; ten top-flow trials on the overflow (scratch clones)
-     - trials: -24.1 to 0.0 (flow)
+     - release 1.1 rebuilt byte for byte; ``make release`` (SIGNOFF PASS in all four runs); ten top-flow trials on the overflow (scratch clones)
+     - sign-off met; trials -24.1 to 0.0 (flow)
      - \-
-     - \-
+     - sign-off +3.6
      - release 1.1: 146 before detailed routing; trials 1 to 6, or edges short of tracks
      - 0
      - 137,069
@@ -309,6 +309,7 @@ r15 (runs/r15_release.rst) covers release 1.1: the top's release run on r14's la
 sign-off from a clean clone, the hand-off views and their check, and the trials on the top's
 overflow at global route.
 
-r16 (runs/r16_overflow.rst) covers release 1.1 rebuilt on an empty build folder, and the trials
+r16 (runs/r16_overflow.rst) covers release 1.1 rebuilt on an empty build folder, ``make release``
+run as one command on it, and the trials
 on the top's overflow before detailed routing: lower reserves, and the read-data OR chain kept by
 synthesis with its links held at the partitions, with the deeper trees that it got.

@@ -11,12 +11,12 @@ four copies of a hardened partition (`csx_part`, L = 3 rotators each) and a top
 
 ![Routed top level](runs/csx_top_final.png)
 
-Both levels give SIGNOFF PASS under the release bars: the partition in its
-release run of r12 (a layout that r14, and a clean clone in r15, rebuilt byte
-for byte) and the top in its release run of r15, on the layout of commit
-c2e1e27. That layout is release 1.1 (see "Release 1.1" below). One `make signoff`
-from a clean clone rebuilt both levels to the same files and gave the same
-verdicts.
+Both levels give SIGNOFF PASS under the release bars on the layout of commit
+c2e1e27, which is release 1.1 (see "Release 1.1" below): in r16's `make
+release`, run as one command on a build folder that started empty, and before
+that the partition in r12's release run and the top in r15's. One `make
+signoff` from a clean clone (r15) rebuilt both levels to the same files and
+gave the same verdicts.
 Every own check passes on the same layouts. The top's global route still ends
 over the adjusted capacity before detailed routing (see "Open items").
 
@@ -36,8 +36,9 @@ strap beside it, M8 at the pins' 5.4 um pitch and M9 at 23 pitches to the
 partition pitch (doc/plan.rst, "Power grid"). The new placement got a clock
 tree 18 levels deep from the tree builder, so the top's tree now starts from a
 root buffer placed above the clock port (flow/csx_top/settings.tcl). The
-records are [runs/r14_top_grid.rst](runs/r14_top_grid.rst) and
-[runs/r15_release.rst](runs/r15_release.rst).
+records are [runs/r14_top_grid.rst](runs/r14_top_grid.rst),
+[runs/r15_release.rst](runs/r15_release.rst) and
+[runs/r16_overflow.rst](runs/r16_overflow.rst) (`make release` as one command).
 
 - Signed off under the release bars: csx_part (SIGNOFF PASS, r12's release
   run, on the partition that r14 and r15 rebuilt to the same netlist, sha256
@@ -55,17 +56,26 @@ records are [runs/r14_top_grid.rst](runs/r14_top_grid.rst) and
   `make handoff-check` found all 24 figures (each level, mode and corner's worst
   setup and hold) equal to sign-off's (0.000 ps apart); its fault case fails as
   it must. The views and their use are described in doc/integration.rst.
-- `make release` was not run as one command: its steps ran as above, the
-  clean sign-off with `--record` in a fresh clone and the top's `--release` run
-  and the hand-off in the working checkout on the same layout, side by side to
-  fit the session. The partition's `--release` run is r12's.
+- `make release HANDOFF_RUN=r16` as one command (r16), in the working
+  checkout from commit 1ba0afc (the hand-off manifest names acfce80, a
+  records-only commit made during the run) on a build folder that started
+  empty and was rebuilt to the same files: the partition's and the top's recording runs
+  (SIGNOFF PASS, 28 and 29 checks; runs/signoff.csv written again with the
+  same figures), every own check with its fault case, scan-sim, the gate
+  checks and `make equiv`, then both levels under the release bars (SIGNOFF
+  PASS, 29 and 30 checks, record 17 of 17 each) and the hand-off (42 views);
+  exit 0 in 7,017 s. `make handoff-check` then found all 24 figures equal to
+  sign-off's (0.000 ps apart), and its fault case failed as it must. r15 had
+  run the same steps apart (runs/r15_release.rst).
 - Release 1.0 is the layout built at commit 428da06 (runs/r11_release.rst);
   r12 and r13 are recorded in runs/r12_flat_and_grid.rst and
   runs/r13_ci_and_release.rst.
 
 ## Targets and measured results
 
-Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures named r15 come
+Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures named r16 come
+from `make release HANDOFF_RUN=r16` from commit 1ba0afc, on the same layouts
+rebuilt byte for byte. Figures named r15 come
 from the top's release run on the layouts of commit c2e1e27 and the clean
 sign-off of commit b1076a2, which rebuilt the same layouts; figures named r14
 from the runs on the layouts of commit c2e1e27 (the top's recording run and the
@@ -76,9 +86,10 @@ is the level's whole `signoff run`, "check-NAME" the project's own check
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed, record 17 of 17 | r12 sign-off (release run) | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed, record 17 of 17 (r12 and r16) | r16 `make release` (release run), r12 sign-off (release run) | met |
 | Whole sign-off from a clean checkout | SIGNOFF PASS at both levels, every own check passes | `make signoff` in a fresh clone of b1076a2: SIGNOFF PASS at both levels, every own check passes, exit 0 (14,107 s) | r15 clean sign-off | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks passed, record 17 of 17 (6,948 s) | r15 sign-off (release run) | met |
+| Release | `make release`: recording runs, each level under the release bars, hand-off views, then `make handoff-check` | exit 0 in 7,017 s (SIGNOFF PASS in all four runs, every own check passes, 42 views); handoff-check 24 of 24 figures equal to sign-off's, its fault case fails | r16 `make release` | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks passed, record 17 of 17 (r15: 6,948 s; r16 the same) | r16 `make release` (release run), r15 sign-off (release run) | met |
 | Setup at SS, every mode | 709 ps | partition +2.5 ps; top 0.0 ps (met; u_packer.tone_queue to a scan lockup latch) | r12 (partition), r14 sign-off (top) | met |
 | Hold at SS, TT and FF, every mode | 0 or more | partition +0.9 ps; top +3.6 ps (FF, shift, u_apb.wdata_q[0] to u_regs.wdata_q[0]), +4.9 ps in func | r12 (partition), r14 sign-off (top) | met |
 | Flat timing across the hierarchy | every mode at SS and FF | met in func, shift and bist at SS and FF: setup 0.0 ps, hold +17.0 ps at SS and +2.3 ps at FF (shift) | r14, check-flat | met |
@@ -141,7 +152,6 @@ either level. Open:
   north strip; it changes the top's netlist, so its equivalence certificate,
   the whole sign-off and the release would be made again. No change is in the
   layout of release 1.1.
-- `make release` has not been run as one command (see "Release 1.1").
 
 Weaknesses that no check fails:
 
