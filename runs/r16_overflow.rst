@@ -220,8 +220,9 @@ e9 left 6 and met setup there, on the deep tree.
 The tree stage's log tells the two cases apart. On release 1.1's placement the tree builder
 reports that no tree keeps its limits on slew, load and length, and that it spends no skew on
 purpose because hold at a clock gate or a port is not checked or cannot be mended; the shallow
-tree of release 1.1 is the one it builds then. On the chain placements it reports neither, keeps
-49 ps of its 50 ps skew limit back for skew on purpose, and builds the deep balanced tree. Why the
+tree of release 1.1 is the one it builds then. On the chain placements it reports neither, holds
+49 ps of its 50 ps skew limit in reserve for what cells, legalizing and routing may add to a tree
+with skew on purpose, and builds the deep balanced tree. Why the
 chain placements pass its limits where release 1.1's does not was not found.
 
 Reading
