@@ -55,7 +55,9 @@ level, mode and corner's worst setup and hold, 0.000 ps apart); ``make handoff-c
 found its budget 10 ps off (setup in func at SS -7.536 against 2.464 ps), as it must.
 
 A clean replica of CI (``.ci/run`` in a fresh clone of commit 26eb0c5 with an empty HOME) exited
-0 in 1,974 s (32.9 minutes), beside a top sign-off run that was stopped unfinished to make room for the release run.
+0 in 1,974 s (32.9 minutes), beside a top sign-off run that was stopped unfinished to make room for the release run, and one
+of commit 5b40e1a, which changes records only, exited 0 in 1,502 s (25.0 minutes) alone on the
+machine.
 
 Method
 ------

@@ -113,7 +113,7 @@ is the level's whole `signoff run`, "check-NAME" the project's own check
 | Mutants | 85% of 30, 70% of 20 control | partition 86.7% and 95.0%; top 90.0% and 85.0% | r12 (partition), r14 sign-off mutants | met |
 | Throughput | slots_per_tone at most 72 | 72 at both levels | r12 (partition), r14 sign-off bench | met |
 | Power at the workload | | partition 92.47 mW; top 434.0 mW for the block (SS, estimates: the SRAM view is typical-only) | r12 (partition), r14 sign-off power | measured |
-| CI | the flow through detailed routing at every level, eqcheck, coverage; aim 30 min, at most 180 | 54.1 minutes (3,246 s) in a clean replica of `.ci/run` at commit f52bdb8, which rebuilt the top's netlist (7bb474111ec6) and replayed its certificate; 64.9 minutes (3,896 s) at commit 016eb7f, beside a whole sign-off run; 32.9 minutes (1,974 s) at commit 26eb0c5 on r16's machine, beside the top's sign-off run, with the same top netlist and its certificate replayed | r14, r15 and r16 CI replicas | within the limit, 2.9 minutes over the aim in r16 |
+| CI | the flow through detailed routing at every level, eqcheck, coverage; aim 30 min, at most 180 | 54.1 minutes (3,246 s) in a clean replica of `.ci/run` at commit f52bdb8, which rebuilt the top's netlist (7bb474111ec6) and replayed its certificate; 64.9 minutes (3,896 s) at commit 016eb7f, beside a whole sign-off run; 32.9 minutes (1,974 s) at commit 26eb0c5 on r16's machine, beside the top's sign-off run, with the same top netlist and its certificate replayed; 25.0 minutes (1,502 s) at commit 5b40e1a, alone on the machine | r14, r15 and r16 CI replicas | within the limit; within the aim in r16's replica alone on the machine |
 | Cells | 62,000 a partition, 25,000 top (plan: 33,000 top, doc/plan.rst) | partition 66,723 synthesized; top 32,828 synthesized | r12 sign-off size | over the partition's figure, see doc/plan.rst |
 
 ## Open items
@@ -223,8 +223,9 @@ The test command, which CI runs through `.ci/run`:
 
 `make ci` runs two halves side by side, the layout half first in make's list
 so that it starts at once. A clean replica of CI took 53.5 minutes (3,208 s)
-at commit f1d6a40 (r13) and 32.9 minutes (1,974 s) at commit 26eb0c5 on r16's
-machine, where the same steps ran faster; the aim is 30 minutes and the limit 180. The function half (`ci-function`) runs
+at commit f1d6a40 (r13), and on r16's machine, where the same steps ran faster,
+32.9 minutes (1,974 s) at commit 26eb0c5 beside a sign-off run and 25.0 minutes
+(1,502 s) at commit 5b40e1a alone; the aim is 30 minutes and the limit 180. The function half (`ci-function`) runs
 the model's tests, the sign-off function checks (lock, design, testbench) of
 both levels, the mutants and coverage, and the carry and edge runs with their
 failing cases. The layout half (`ci-layout`) runs the flow at full size from
