@@ -234,8 +234,9 @@ Resets
 ======
 
 * rst_core_n is low for at least 4 clk_core cycles with clk_core running. The
-  logic leaves reset about 68 cycles (48 ns) after the release, and the
-  directory is usable 64 cycles later.
+  logic leaves reset about 70 cycles (50 ns) after the release, when ch_ready
+  and pc_req_ready rise. rx_tready and the directory window wait for the
+  64-cycle directory clear that follows.
 * rst_apb_n is low for at least 4 clk_apb cycles with clk_apb running.
 * rst_tck_n is low for at least one clk_tck period, or for any width above 1 ns
   with TCK stopped. TMS should be high at its release.

@@ -533,13 +533,18 @@ the functional reset (a core reset or BIST mode).
 * Fields not listed read 0 and ignore writes.
 * An unmapped offset, an offset with apb_paddr[1:0] not 0, and a write to ID or
   STATUS complete with apb_pslverr = 1, read data 0 and no effect.
-* While the core cannot serve (core reset including its stretch, test_mode or
-  bist_mode set), every access completes with apb_pslverr = 1, read data 0 and
-  no effect. Accesses therefore read STATUS[1] and STATUS[2] as 1 only around a
-  mode change.
-* An access that is under way when the core enters reset or a test mode also
-  ends with apb_pslverr = 1. A write that had already reached the core may
-  have taken effect. Whether it did is free.
+* No access is allowed while test_mode is 1, because the APB flops then run on
+  clk_core and carry chain data in shift.
+* While the core cannot serve (core reset including its stretch, or bist_mode
+  set), every access completes with apb_pslverr = 1, read data 0 and no
+  effect. A read that completes without an error therefore returns STATUS[1]
+  and STATUS[2] as 0.
+* An access that is under way when the core enters reset or BIST also ends
+  with apb_pslverr = 1, unless the core has already answered it. An answered
+  access may instead end normally with that answer, up to about three clk_apb
+  cycles after the reset reaches the core logic. A read then returns the value
+  from before the reset. A write has taken effect, and the reset then clears
+  what it wrote.
 * A write to DIR_s reads back 0 in apb_prdata. The directory window waits with
   apb_pready low during the directory clear and while a higher-priority client
   uses the directory.
@@ -622,13 +627,14 @@ resets may be applied alone or together, in any order.
        of it is completed. A request whose response has not been driven gets
        none, and pc_rsp_valid stays low. A transmit frame in progress is cut
        without tx_tlast. A receive frame in progress is discarded uncounted.
-       APB accesses complete with apb_pslverr = 1.
-     - About 68 clk_core cycles after rst_core_n rises the logic leaves reset
-       and the readies rise in the same cycle. A transfer in that first cycle
-       is accepted normally. The directory clear then runs for 64 cycles, so
-       the parser and the directory window wait. The first beat accepted on the
-       receive port is taken as a header, and the first transmit beat is a
-       header.
+       An APB access under way ends as given in section APB registers.
+     - About 70 clk_core cycles after rst_core_n rises the logic leaves reset,
+       and ch_ready and pc_req_ready rise together in that cycle. A transfer
+       in that first cycle is accepted normally. The directory clear then runs
+       for 64 cycles, so the parser and the directory window wait, and
+       rx_tready rises when the clear has ended, 66 cycles after the other
+       readies. The first beat accepted on the receive port is taken as a
+       header, and the first transmit beat is a header.
    * - rst_apb_n
      - apb_pready and apb_pslverr are low. An access in progress is abandoned
        without completion. A write that had already reached the core may take
@@ -653,8 +659,9 @@ core through synchronizers within three clk_core cycles.
    * - Event
      - Outcome
    * - test_mode rises
-     - Every functional ready and valid output is low and APB accesses fail.
-       The functional logic is not reset. Transfers under way are not
+     - Every functional ready and valid output is low. The APB flops move onto
+       clk_core, which rules out APB accesses (section APB registers). The
+       functional logic is not reset. Transfers under way are not
        completed, and a transmit frame is cut without tx_tlast.
    * - test_mode falls
      - The 64-cycle directory clear starts, and the parser and directory window
@@ -665,10 +672,11 @@ core through synchronizers within three clk_core cycles.
      - The readies fall as at a core reset, the functional logic is held in
        reset, APB accesses fail and BIST starts.
    * - bist_mode falls
-     - The functional reset ends without a stretch, the directory clear starts
-       and the readies return. The registers hold their reset values. The
-       contents of the store, the frame buffers and the directory were
-       undefined and the directory is now cleared.
+     - The functional reset ends without a stretch and the directory clear
+       starts. ch_ready and pc_req_ready return together, and rx_tready 66
+       cycles later, when the clear has ended. The registers hold their reset
+       values. The contents of the store, the frame buffers and the directory
+       were undefined and the directory is now cleared.
 
 Partition ports
 ===============

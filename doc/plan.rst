@@ -425,8 +425,10 @@ Each domain has its own active-low reset port.
      - functional readies low one cycle early, then every core unit resets
        (tones in flight, write buffers, frames in progress, read pipeline,
        registers and counters). The APB side sees the core as unable to serve
-       and ends any access with PSLVERR = 1. After the release and the stretch
-       the readies rise and the 64-cycle directory clear runs.
+       and ends with PSLVERR = 1 any access that the core has not yet
+       answered. After the release and the stretch ch_ready and pc_req_ready
+       rise and the 64-cycle directory clear runs, and rx_tready rises when
+       the clear has ended.
      - APB interface state, TAP state and test control. Store words already
        written stay readable. Rebuilt words still in a write buffer are lost.
    * - rst_apb_n
@@ -463,9 +465,12 @@ Minimum lengths, derived from what each reset must clear:
   whatever the recovery margin to the next TCK edge.
 
 After rst_core_n rises the logic leaves reset after three synchronizer stages,
-the 64-cycle stretch and one output register, about 68 clk_core cycles (48 ns),
-and the readies rise in the same cycle. The resets may be asserted and
-released in any order and together.
+the 64-cycle stretch, the output register and the units' copies of it, about
+70 clk_core cycles (50 ns) after the release. ch_ready and pc_req_ready rise in
+the first cycle out of reset, and the directory clear starts in the same cycle.
+rx_tready rises when the clear has ended, 66 cycles after the other readies
+(the 64 cycles of the clear and two registers in the parser). The resets may be
+asserted and released in any order and together.
 
 Modes
 -----
@@ -502,8 +507,10 @@ functional logic is held in reset only in bist mode. In scan mode it is not
 reset, so a capture cycle observes the real D paths of the functional logic.
 ``csx_icg`` passes the clock while test_mode or scan_en is 1.
 
-While test_mode or bist_mode is 1, every functional ready and every functional
-valid output is low, and APB accesses complete with PSLVERR = 1 and no effect.
+While test_mode or bist_mode is 1, every functional ready is low. In bist mode
+every functional valid output is low too, and APB accesses complete with
+PSLVERR = 1 and no effect. In scan mode the valids and the APB flops carry chain
+data in shift, so no APB access is allowed.
 The SRAM wrappers gate ce and we off while test_mode is 1. Even so, the
 directory clear starts whenever the functional reset ends and whenever test_mode
 falls, so that no entry is used that the scan state could have produced. Leaving BIST therefore needs no
@@ -879,28 +886,35 @@ partitions' at 351.8 to 363.1 ps at SS, midway between early and late).
 The inside figures include the port register's setup or clock-to-output and the
 21 ps setup uncertainty.
 
-Partition ports are plan figures, checked by flat timing across the hierarchy.
 Every partition port is registered next to its pin, so the top's wire gets most
 of the cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Part of a path between the levels
-     - Plan figure
-   * - inside the partition, at each input and each output port
-     - 60 ps
-   * - the top's wire, its OR gates or buffers, and the top register's
-       clock-to-output or setup
-     - 589 ps
-   * - setup uncertainty (21 ps) and the clock arrival difference between
-       the levels' port registers (39 ps)
-     - 60 ps
+     - Into a partition
+     - Out of a partition
+   * - the top's wire, its OR gates or buffers, the top register's
+       clock-to-output or setup, and the clock arrival difference between
+       the levels' port registers
+     - 560 ps
+     - 540 ps
+   * - setup uncertainty
+     - 21 ps
+     - 21 ps
+   * - inside the partition, between the port and its register
+     - 128 ps
+     - 148 ps
    * - total
      - 709 ps
+     - 709 ps
 
-The partition's constraints therefore carry input and output delays of 649 ps.
+The partition's constraints (func and bist) and its sign-off configuration
+therefore carry input delays of 560 ps and output delays of 540 ps. Flat timing
+across both levels checks each whole path, the sum of both sides, against the
+period.
 The longest top wires (the gather from partition 0 to the east end, the read
 broadcast back, and the input broadcast to partition 3) are about 500 um long
 and are buffered in the strips.

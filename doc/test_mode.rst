@@ -256,7 +256,8 @@ A BIST run goes as follows:
    read from the same scan.
 4. TESTCTRL is written with 00 (or Test-Logic-Reset, or rst_tck_n). The
    functional reset ends without the 64-cycle stretch, the 64-cycle directory
-   clear starts and the readies return.
+   clear starts, and ch_ready and pc_req_ready return. rx_tready returns when
+   the clear has ended.
 
 Every SRAM's contents are undefined after BIST, and the directory is cleared.
 The registers hold their reset values, so software programs CTRL, RANGE_k,
