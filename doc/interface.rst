@@ -269,8 +269,8 @@ tone set requires. A tone that matches several ranges or extra tones is kept
 once.
 
 Kept tones are numbered g = 0, 1, 2 and so on from ch_first, and tone g is
-compressed by partition g mod 4. Tones not kept are accepted and discarded. A
-sounding keeps at most 2,048 tones.
+compressed by partition g mod 4. Tones not kept are accepted and discarded.
+The grouping must be programmed so that a sounding keeps at most 2,048 tones.
 
 When a sounding starts, its slot's directory entry is read once. If the entry is
 invalid, the whole sounding is accepted and discarded, no frame is sent, and
@@ -344,9 +344,11 @@ condition holds:
 
 Beats beyond the buffer are accepted and discarded, so an over-length frame runs
 to its rx_tlast before it is dropped. The header bits outside slot, first_g and
-count are ignored. Tone t of an accepted frame (g = first_g + t) is rebuilt by
-partition g mod 4 and stored at matrix index base + g. rx_tready is low while
-both buffers hold frames that wait for the checks or the parser.
+count are ignored. The CRC beat's bits above [31:0] are ignored, and unused
+payload bits count only through the CRC. Tone t of an accepted frame
+(g = first_g + t) is rebuilt by partition g mod 4 and stored at matrix index
+base + g. rx_tready is low while both buffers hold frames that wait for the
+checks or the parser.
 
 Directory
 =========
@@ -365,7 +367,8 @@ The directory has one 28-bit entry per station slot (0 to 63).
      - base, the matrix index of tone g = 0. Bits [17:16] (base[1:0]) are
        forced to 0 on write, so bases are multiples of 4.
    * - [11:0]
-     - limit, the number of tones the slot may hold (0 to 2048)
+     - limit, the number of tones the slot may hold (0 to 2048). A larger
+       value acts as 2048.
    * - others
      - 0
 
@@ -453,6 +456,10 @@ Where requests meet
      - an APB access during the directory clear
      - apb_pready stays low until the clear has ended, then the access is
        served.
+   * - the tone grouping
+     - an APB write to CTRL, RANGE_k or EXTRA_k while a sounding is open
+     - The write applies from one tone of the sounding on. The tones before
+       that point are kept by the old setting and the rest by the new one.
    * - an event counter
      - an APB write and a counted event in the same cycle
      - The counter is cleared and the event is counted, so it reads 1.
