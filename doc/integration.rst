@@ -206,6 +206,8 @@ What the block expects of its neighbours
   clear and the tone grouping registers are at reset. Software programs CTRL,
   RANGE_k, EXTRA_k and the directory entries before the first sounding. The
   directory window is not ready for the first 64 cycles after the reset ends.
+  A store word never written since power-up, and every store word after BIST
+  or a scan test, holds an undefined value.
 
 Matrix format
 -------------
@@ -387,9 +389,11 @@ instructions, chains, run times and sequences. What the chip must provide:
 * Scan. clk_core at 10 ns on the clk_core pin while test_mode is 1, the tester
   on scan_en, scan_in[111:0] and scan_out[111:0], and rst_core_n, rst_apb_n and
   rst_tck_n held high through the test. The functional valids, the data outputs
-  and the APB outputs carry chain data during shift, so the neighbours must
-  ignore them while test_mode is 1. rst_core_n and rst_apb_n follow every scan
-  test.
+  and the APB outputs carry chain data during shift. After test_mode falls the
+  block goes on from the scan state, and it can, for example, finish a cut
+  transmit frame with tx_tlast. The neighbours must therefore ignore every
+  functional output from test_mode rising until the core reset that follows
+  the test. rst_core_n and rst_apb_n follow every scan test.
 * Memory BIST. clk_core at 709 ps and the core out of reset. The run takes
   about 2,570 clk_core cycles (1.82 us), and the functional ports are idle
   until bist_mode is cleared. No reset is needed afterwards.

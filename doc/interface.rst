@@ -388,8 +388,8 @@ bank is the XOR of the nine bits of a and the row is a[8:1]. SRAM n of the bank
 (u_bank0_sram0..2, u_bank1_sram0..2) holds word bits [128n + 127 : 128n]. Because
 bases are multiples of 4, tone g of every station lies in partition g mod 4.
 
-A word never written since power-up, and every word after BIST, holds an
-undefined value.
+A word never written since power-up, and every word after BIST or a scan test,
+holds an undefined value.
 
 Read protocol
 -------------
@@ -657,7 +657,8 @@ Modes
 =====
 
 The TAP's TESTCTRL register selects the mode. test_mode and bist_mode reach the
-core through synchronizers within three clk_core cycles.
+core through synchronizers within three clk_core cycles. The cycle counts below
+start at the falling clk_tck edge that updates TESTCTRL.
 
 .. list-table::
    :header-rows: 1
@@ -666,24 +667,29 @@ core through synchronizers within three clk_core cycles.
    * - Event
      - Outcome
    * - test_mode rises
-     - Every functional ready and valid output is low. The APB flops move onto
-       clk_core, which rules out APB accesses (section APB registers). The
-       functional logic is not reset. Transfers under way are not
-       completed, and a transmit frame is cut without tx_tlast.
+     - Every functional ready is low within 3 clk_core cycles and stays low.
+       Every functional valid output is low after 5 cycles, until shift
+       starts. The APB flops move onto clk_core, which rules out APB accesses
+       (section APB registers). The functional logic is not reset. Transfers
+       under way are not completed, and a transmit frame is cut without
+       tx_tlast.
    * - test_mode falls
      - The 64-cycle directory clear starts, and the parser and directory window
        wait for it. The readies return. The other functional state is what the
-       scan left, so a core reset must precede functional traffic after a scan
-       test.
+       scan left, and the block goes on from it. It can, for example, finish a
+       cut transmit frame with tx_tlast. A core reset must therefore precede
+       functional traffic after a scan test, and the neighbours ignore every
+       functional output from test_mode rising until that reset.
    * - bist_mode rises
      - The readies fall as at a core reset, the functional logic is held in
        reset, APB accesses fail and BIST starts.
    * - bist_mode falls
      - The functional reset ends without a stretch and the directory clear
-       starts. ch_ready and pc_req_ready return together, and rx_tready 66
-       cycles later, when the clear has ended. The registers hold their reset
-       values. The contents of the store, the frame buffers and the directory
-       were undefined and the directory is now cleared.
+       starts. ch_ready and pc_req_ready return together within 6 clk_core
+       cycles, and rx_tready 66 cycles later, when the clear has ended. The
+       registers hold their reset values. The contents of the store, the frame
+       buffers and the directory were undefined and the directory is now
+       cleared.
 
 Partition ports
 ===============

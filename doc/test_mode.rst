@@ -156,6 +156,9 @@ A scan test runs as follows:
    functional state and the APB side's state are what the last shift left.
    clk_core may return to 709 ps before or during the resets.
 
+Every word of the store holds an undefined value after a scan test, as after
+BIST.
+
 Memory BIST
 ===========
 
@@ -327,8 +330,9 @@ Ports during the test modes
 
 The functional valids and the APB outputs leave scan flops, so in shift they
 carry chain data. The chip must keep the coordination engine, the precoder and
-the APB master from acting on them while test_mode is 1, and the APB master
-idle, because the APB flops then run on clk_core. The readies are gated by
+the APB master from acting on them from test_mode rising until the core reset
+that follows the test, and must keep the APB master idle while test_mode is 1,
+because the APB flops then run on clk_core. The readies are gated by
 test_mode after their flops and stay low. A transmit frame in progress is cut
 without tx_tlast when either mode starts.
 
