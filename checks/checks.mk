@@ -27,12 +27,13 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(if $(filter final,$(call stage_of,$(level))),,$(eval $(call stage_views,$(level)))))
 
 # FLAT TIMING AND SKEW
-# One session for each mode and corner: OUT, MODE, CORNER, partition SPEF.
+# One session for each mode and corner: OUT, MODE, CORNER, partition SPEF, and a top SPEF in
+# place of the layout's.
 CHECK_MODES = func shift bist
 CHECK_CORNERS = SS FF
 flat_session = CHECK_OUT=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_PART_SPEF=$(4) \
 	CHECK_TOP_NETLIST=$(call check_netlist,csx_top) CHECK_PART_NETLIST=$(call check_netlist,csx_part) \
-	CHECK_TOP_SPEF=$(call check_spef,csx_top) CHECK_SKEW_PARTITION=60 CHECK_SKEW_HIERARCHY=120 \
+	CHECK_TOP_SPEF=$(or $(5),$(call check_spef,csx_top)) CHECK_SKEW_PARTITION=60 CHECK_SKEW_HIERARCHY=120 \
 	CHECK_LIBS="$(call corner_libs,$(3)) $(MACRO_LIBS_csx_top)" $(PNR) checks/flat_timing.tcl
 
 flat_figures = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_OUT)/flat/$(mode)_$(corner).figures))
@@ -48,8 +49,10 @@ $(CHECKS_OUT)/flat/%.figures: $(flat_inputs) $(foreach mode,$(CHECK_MODES),const
 check-flat: $(flat_figures)
 	python3 checks/figures.py --names 'setup_wns_ps|setup_tns_ps|hold_wns_ps|hold_tns_ps|unannotated_drivers|partly_annotated_drivers' --expect 36 $^
 
-check-skew: $(CHECKS_OUT)/flat/func_SS.figures $(CHECKS_OUT)/flat/func_FF.figures
-	python3 checks/figures.py --names 'skew_ps|skew_with_srams_ps|insertion_ps' --expect 20 $^
+# Each mode and corner gives five skews, four with SRAMs, the insertion, five sink counts and the
+# APB flops' count.
+check-skew: $(flat_figures)
+	python3 checks/figures.py --names 'skew_ps|skew_with_srams_ps|insertion_ps|sinks|apb_sinks' --expect 96 $^
 
 # The flat check must fail when the partition's wires are twenty times as heavy.
 check-flat-fault check-skew-fault: PNR_THREADS = 2
@@ -60,13 +63,21 @@ check-flat-fault: $(flat_inputs)
 	$(call flat_session,$(CHECKS_OUT)/fault/heavy,func,SS,$(CHECKS_OUT)/fault/heavy.spef) > $(CHECKS_OUT)/fault/heavy.log 2>&1
 	grep "^FAIL setup_wns_ps" $(CHECKS_OUT)/fault/heavy/func_SS.figures
 
-# The skew check must fail when the partition's clock nets are twenty times as heavy.
+# The skew check must fail when the partition's clock nets are twenty times as heavy, and in
+# shift when the top's nets below u_apb_clkmux are. Those nets take the name of the mux's output.
 check-skew-fault: $(flat_inputs)
 	@mkdir -p $(CHECKS_OUT)/fault
-	@rm -rf $(CHECKS_OUT)/fault/clock
+	@rm -rf $(CHECKS_OUT)/fault/clock $(CHECKS_OUT)/fault/apb_clock
 	python3 checks/doctor.py spef --factor 20 --nets '^clknet' $(call check_spef,csx_part) $(CHECKS_OUT)/fault/clock.spef
 	$(call flat_session,$(CHECKS_OUT)/fault/clock,func,SS,$(CHECKS_OUT)/fault/clock.spef) > $(CHECKS_OUT)/fault/clock.log 2>&1
 	grep "^FAIL skew_ps func_SS/u_part" $(CHECKS_OUT)/fault/clock/func_SS.figures
+	net=$$(awk '/u_apb_clkmux.u_cell/ {found = 1} found && /\.Y\(/ {sub(/.*\.Y\(/, ""); sub(/\).*/, ""); print; exit}' \
+	  $(call check_netlist,csx_top)); test -n "$$net" && \
+	python3 checks/doctor.py spef --factor 20 --nets "^(clknet_.*_)?$$net\$$" $(call check_spef,csx_top) $(CHECKS_OUT)/fault/apb_clock.spef
+	$(call flat_session,$(CHECKS_OUT)/fault/apb_clock,shift,SS,$(call check_spef,csx_part),$(CHECKS_OUT)/fault/apb_clock.spef) \
+	  > $(CHECKS_OUT)/fault/apb_clock.log 2>&1
+	grep "^PASS apb_sinks shift_SS" $(CHECKS_OUT)/fault/apb_clock/shift_SS.figures
+	grep "^FAIL skew_ps shift_SS/hierarchy" $(CHECKS_OUT)/fault/apb_clock/shift_SS.figures
 
 # HOLD BUFFERS
 # Both levels are judged before the target fails.

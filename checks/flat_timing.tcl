@@ -127,86 +127,150 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew 
 report_parasitic_annotation -report_unannotated >> $paths
 
 # CLOCK SKEW AND INSERTION DELAY
-# Latency is taken midway between the early and the late arrival of the rising edge, which
-# leaves the OCV derates out of the spread.
-if {$mode eq "func"} {
-  set limit_partition $::env(CHECK_SKEW_PARTITION)
-  set limit_hierarchy $::env(CHECK_SKEW_HIERARCHY)
+# Every mode counts its own clk_core sinks. Latency is taken midway between the early and the
+# late arrival of the rising edge, which leaves the OCV derates out of the spread.
+set limit_partition $::env(CHECK_SKEW_PARTITION)
+set limit_hierarchy $::env(CHECK_SKEW_HIERARCHY)
 
-  set sinks {}
-  set named {}
-  foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-    set cell [get_property [get_property $pin instance] ref_name]
-    if {[string match ICG* $cell] || [string match fakeram* $cell]} {
-      continue
-    }
-    lappend sinks $pin register
+set sinks {}
+foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+  set cell [get_property [get_property $pin instance] ref_name]
+  if {[string match ICG* $cell] || [string match fakeram* $cell]} {
+    continue
   }
-  set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
-  if {[llength $srams] != 29} {
-    error "expected 29 SRAMs, found [llength $srams]"
-  }
-  foreach sram $srams {
-    lappend sinks [get_pins [get_full_name $sram]/clk] sram
-  }
+  lappend sinks $pin register
+}
+set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+if {[llength $srams] != 29} {
+  error "expected 29 SRAMs, found [llength $srams]"
+}
+foreach sram $srams {
+  lappend sinks [get_pins [get_full_name $sram]/clk] sram
+}
 
-  # The arrival properties take the earliest and latest of all clocks at a pin, so each sink
-  # must see clk_core alone. The register query also returns the APB flops behind the clock mux,
-  # which see clk_apb alone in this mode.
-  set all {}
-  foreach {pin kind} $sinks {
-    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-    if {$clocks ne "clk_core"} {
-      if {"clk_core" in $clocks || $kind eq "sram"} {
-        error "[get_full_name $pin] sees clocks {$clocks}"
-      }
-      continue
-    }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} {
-      error "no clock arrival at [get_full_name $pin]"
-    }
-    set latency [expr {($early + $late) / 2.0}]
-    set name [get_full_name $pin]
-    lappend all $latency
-    lappend named [list $latency $name]
-    if {[regexp {^(u_part\d)/} $name -> partition]} {
-      lappend with_srams($partition) $latency
-      if {$kind eq "register"} {
-        lappend inside($partition) $latency
-      }
+# APB FLOPS
+# The flops on the tree below u_apb_clkmux are traced through the netlist, so that their count
+# does not rest on the mode's clocks. In shift every one must be a clk_core sink, in func and
+# bist none. Scan lockup latches on that tree are no edge-triggered sinks and are left out.
+set flop_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set flop_pins [get_full_name $pin] 1
+}
+set latch_pins {}
+foreach pin [all_registers -level_sensitive -clock_pins] {
+  dict set latch_pins [get_full_name $pin] 1
+}
+set clock_mux [get_cells -hierarchical -filter "ref_name =~ AO22*" u_apb_clkmux*]
+if {[llength $clock_mux] != 1} {
+  error "expected one AO22 cell of u_apb_clkmux, found [llength $clock_mux]"
+}
+set apb_flops {}
+set drivers [get_pins -of_objects $clock_mux -filter "direction == output"]
+while {[llength $drivers]} {
+  set drivers [lassign $drivers driver]
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set name [get_full_name $load]
+    set cell [get_property $load instance]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(BUF|INV|ICG)} $master]} {
+      lappend drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
+    } elseif {[dict exists $flop_pins $name]} {
+      dict set apb_flops $name 1
+    } elseif {![dict exists $latch_pins $name]} {
+      error "$name ($master) on the tree below u_apb_clkmux"
     }
   }
-  set all [lsort -real $all]
+}
+if {![dict size $apb_flops]} {
+  error "no flops found below u_apb_clkmux"
+}
 
-  set skews $out/$where.skew.rpt
-  report_clock_skew -clock clk_core -digits 1 > $skews
-  report_clock_latency -clock clk_core -digits 1 >> $skews
-  set named [lsort -real -index 0 $named]
-  set listing [open $skews a]
-  puts $listing "\nEarliest and latest sinks, latency midway between early and late (ps)"
-  foreach sink [concat [lrange $named 0 9] [lrange $named end-9 end]] {
-    puts $listing [format "%8.1f %s" {*}$sink]
+# The arrival properties take the earliest and latest of all clocks at a pin, so each sink
+# must see clk_core alone. In func and bist the register query also returns the APB flops,
+# which then see clk_apb alone.
+set all {}
+set named {}
+set counts {}
+foreach {pin kind} $sinks {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {$clocks ne "clk_core"} {
+    if {"clk_core" in $clocks || $kind eq "sram"} {
+      error "[get_full_name $pin] sees clocks {$clocks}"
+    }
+    continue
   }
-  close $listing
-  foreach partition $partitions {
-    set spread [lsort -real $inside($partition)]
-    set skew [expr {[lindex $spread end] - [lindex $spread 0]}]
-    judge skew_ps $where/$partition [format %.1f $skew] $limit_partition [expr {$skew <= $limit_partition}]
-    set spread [lsort -real $with_srams($partition)]
-    set line [format "INFO skew_with_srams_ps %s/%s %.1f" $where $partition [expr {[lindex $spread end] - [lindex $spread 0]}]]
-    puts $line
-    puts $figures $line
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    error "no clock arrival at [get_full_name $pin]"
   }
-  set skew [expr {[lindex $all end] - [lindex $all 0]}]
-  judge skew_ps $where/hierarchy [format %.1f $skew] $limit_hierarchy [expr {$skew <= $limit_hierarchy}]
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set line [format "INFO insertion_ps %s/hierarchy min %.1f mean %.1f max %.1f sinks %d" $where \
-    [lindex $all 0] $mean [lindex $all end] [llength $all]]
+  set latency [expr {($early + $late) / 2.0}]
+  set name [get_full_name $pin]
+  lappend all $latency
+  lappend named [list $latency $name]
+  set group top
+  if {[regexp {^(u_part\d)/} $name -> partition]} {
+    set group $partition
+    lappend with_srams($partition) $latency
+    if {$kind eq "register"} {
+      lappend inside($partition) $latency
+    }
+  }
+  dict incr counts "$group $kind"
+  if {[dict exists $apb_flops $name]} {
+    dict incr counts apb
+    lappend apb_latencies $latency
+  }
+}
+set all [lsort -real $all]
+
+# SINK COUNTS
+foreach group [concat $partitions top] {
+  set registers [expr {[dict exists $counts "$group register"] ? [dict get $counts "$group register"] : 0}]
+  set memories [expr {[dict exists $counts "$group sram"] ? [dict get $counts "$group sram"] : 0}]
+  set line "INFO sinks $where/$group registers $registers srams $memories"
   puts $line
   puts $figures $line
 }
+set apb [expr {[dict exists $counts apb] ? [dict get $counts apb] : 0}]
+set expected [expr {$mode eq "shift" ? [dict size $apb_flops] : 0}]
+set verdict [expr {$apb == $expected ? "PASS" : "FAIL"}]
+set line "$verdict apb_sinks $where $apb expected $expected of [dict size $apb_flops] flops below u_apb_clkmux"
+puts $line
+puts $figures $line
+
+set skews $out/$where.skew.rpt
+report_clock_skew -clock clk_core -digits 1 > $skews
+report_clock_latency -clock clk_core -digits 1 >> $skews
+set named [lsort -real -index 0 $named]
+set listing [open $skews a]
+puts $listing "\nEarliest and latest sinks, latency midway between early and late (ps)"
+foreach sink [concat [lrange $named 0 9] [lrange $named end-9 end]] {
+  puts $listing [format "%8.1f %s" {*}$sink]
+}
+if {[info exists apb_latencies]} {
+  set apb_latencies [lsort -real $apb_latencies]
+  puts $listing [format "\nFlops below u_apb_clkmux: %d, latency %.1f to %.1f ps" [llength $apb_latencies] \
+    [lindex $apb_latencies 0] [lindex $apb_latencies end]]
+}
+close $listing
+
+foreach partition $partitions {
+  set spread [lsort -real $inside($partition)]
+  set skew [expr {[lindex $spread end] - [lindex $spread 0]}]
+  judge skew_ps $where/$partition [format %.1f $skew] $limit_partition [expr {$skew <= $limit_partition}]
+  set spread [lsort -real $with_srams($partition)]
+  set line [format "INFO skew_with_srams_ps %s/%s %.1f" $where $partition [expr {[lindex $spread end] - [lindex $spread 0]}]]
+  puts $line
+  puts $figures $line
+}
+set skew [expr {[lindex $all end] - [lindex $all 0]}]
+judge skew_ps $where/hierarchy [format %.1f $skew] $limit_hierarchy [expr {$skew <= $limit_hierarchy}]
+set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+set line [format "INFO insertion_ps %s/hierarchy min %.1f mean %.1f max %.1f sinks %d" $where \
+  [lindex $all 0] $mean [lindex $all end] [llength $all]]
+puts $line
+puts $figures $line
 
 # The figures file appears only when the session has come through.
 close $figures
