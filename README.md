@@ -93,7 +93,7 @@ is the level's whole `signoff run`, "check-NAME" the project's own check
 | Setup at SS, every mode | 709 ps | partition +2.5 ps; top 0.0 ps (met; u_packer.tone_queue to a scan lockup latch) | r12 (partition), r14 sign-off (top) | met |
 | Hold at SS, TT and FF, every mode | 0 or more | partition +0.9 ps; top +3.6 ps (FF, shift, u_apb.wdata_q[0] to u_regs.wdata_q[0]), +4.9 ps in func | r12 (partition), r14 sign-off (top) | met |
 | Flat timing across the hierarchy | every mode at SS and FF | met in func, shift and bist at SS and FF: setup 0.0 ps, hold +17.0 ps at SS and +2.3 ps at FF (shift) | r14, check-flat | met |
-| Skew and insertion delay | 60 ps in a partition, 120 ps across the hierarchy | 17.7 ps in a partition (15.9 at FF); 100.1 ps across the hierarchy at SS (60.1 at FF); insertion 329.8 to 429.9 ps, mean 378.2, at SS | r14, check-skew | met (20 ps of margin across the hierarchy, 63 in r12) |
+| Skew and insertion delay | 60 ps in a partition, 120 ps across the hierarchy, every mode | func, shift and bist alike at SS: 17.7 ps in a partition, 100.1 ps across the hierarchy, insertion 329.8 to 429.9 ps (mean 378.2); at FF 15.9 ps in a partition and 60.1 ps across the hierarchy in func and bist, 62.2 ps in shift, where the 80 APB flops on clk_core are the earliest sinks (214.8 ps) | check-skew on the layouts of commit a633660 | met in every mode (19.9 ps of margin across the hierarchy at SS) |
 | Port registers of one interface | within 5% of the period (35.45 ps) of their mean | partition 13.4 ps (FF); top 23.4 ps (TT, u_parser.pin_data[50], 1,078 registers) | r12 (partition), r14 sign-off clocks | met |
 | Clock slew at TT | at most 60 ps | partition 48.8 ps; top 54.3 ps (u_packer.frame_tones[1]) | r12 (partition), r14 sign-off clocks | met |
 | Static IR drop | 3% for both levels at 1.25 times the workload power; shares 1.9% top, 0.5% partition | partition 0.33% (VSS), 0.29% (VDD); top sign-off 1.56% (VDD, 9.81 mV) and 1.50% (VSS, 9.43 mV) at u_part1; both levels at 1.25 times 2.36%; check-ir-pins 1.357% and 1.497% | r14 sign-off ir, check-ir, check-ir-pins | met, 0.34 points of margin at the top |
