@@ -230,7 +230,9 @@ module csx_input (
 
   // DISTRIBUTION
   // A first tone that arrives while a sounding is still open closes that sounding in one cycle and is
-  // handled in the next. The packer then sees opening and closing events strictly in turn.
+  // handled in the next. The packer then sees opening and closing events strictly in turn. A tone
+  // without ch_first while no sounding is open, such as the rest of a sounding cut by a reset, is
+  // popped without dispatch, event or count, so it cannot start a sounding of its own.
   logic         sounding_open;
   logic [12:0]  kept_count;
   logic [12:0]  kept_count_plus;   // kept_count + 1
@@ -243,6 +245,9 @@ module csx_input (
   logic         head_skip;
   logic         head_first;
   logic         head_last;
+  logic         head_stray;    // no ch_first and no sounding open
+  logic         head_pass;     // popped without event or count
+  logic         head_send;     // dispatched to a partition
   logic         close_early;
   logic         opening;
   logic [12:0]  tone_g;
@@ -262,17 +267,21 @@ module csx_input (
   assign head_first = queue_first[queue_head];
   assign head_last  = queue_last[queue_head];
 
+  assign head_stray = !head_first && !sounding_open;
+  assign head_pass  = head_skip || head_stray;
+  assign head_send  = head_keep && !head_stray;
+
   assign event_space = event_credits != 3'd0;
   assign close_early = head_valid && head_first && sounding_open;
-  assign opening     = head_first || !sounding_open;
+  assign opening     = head_first;
   assign tone_g      = opening ? 13'd0 : kept_count;
   assign target      = tone_g[1:0];
-  assign credit_ok   = !head_keep || credits[target] != 2'd0;
-  assign event_ok    = head_skip || !(opening || head_last) || event_space;
+  assign credit_ok   = !head_send || credits[target] != 2'd0;
+  assign event_ok    = head_pass || !(opening || head_last) || event_space;
   assign queue_pop   = head_valid && !close_early && credit_ok && event_ok;
-  assign dispatch    = queue_pop && head_keep;
+  assign dispatch    = queue_pop && head_send;
 
-  assign event_push       = close_early ? event_space : queue_pop && !head_skip && (opening || head_last);
+  assign event_push       = close_early ? event_space : queue_pop && !head_pass && (opening || head_last);
   assign event_push_first = !close_early && opening;
   assign event_push_last  = close_early || head_last;
   assign event_push_slot  = queue_slot[queue_head];
@@ -292,7 +301,7 @@ module csx_input (
     end else if (close_early) begin
       if (event_space)
         sounding_open <= 1'b0;
-    end else if (queue_pop && !head_skip) begin
+    end else if (queue_pop && !head_pass) begin
       sounding_open   <= !head_last;
       kept_count      <= event_push_count;
       kept_count_plus <= event_push_count + 13'd1;
