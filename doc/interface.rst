@@ -276,7 +276,9 @@ When a sounding starts, its slot's directory entry is read once. If the entry is
 invalid, the whole sounding is accepted and discarded, no frame is sent, and
 TX_DROP_DIR counts one. A sounding with no kept tone sends no frame. A transfer
 with ch_first while a sounding is still open ends the open sounding with the
-tones kept so far and starts a new one.
+tones kept so far and starts a new one. Transfers that arrive while no sounding
+is open, such as the rest of a sounding abandoned by a reset, are accepted and
+discarded.
 
 Frames
 ======
