@@ -2731,6 +2731,26 @@ module csx_tb;
     check_counters("carry");
   endtask
 
+  // The bench's own state and settings go back to their start values between two tests of one run.
+  task automatic between_tests();
+    abort_traffic();
+    core_cycles(20);
+    settle_after_abort();
+    forget_configuration();
+    clear_expected_counts();
+    store_forget_all();
+    set_core_period(core_period_plusarg);
+    tck_running = 1'b1;
+    tx_hold = 1'b0;
+    tx_ready_percent = 100;
+    ch_gap_percent = 0;
+    rx_gap_percent = 0;
+    pc_percent = 100;
+    solid_watch = 1'b0;
+    entry_watch = 1'b0;
+    store_strict = 1'b0;
+  endtask
+
   always @(posedge clk_core) begin
     if (trace && cycle % 2000 == 0)
       note($sformatf("cycle %0d: ch %0d accepted (%0d queued), rx %0d frames sent (%0d beats queued), tx %0d frames, %0d reads",
@@ -2765,22 +2785,37 @@ module csx_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "mixed": test_mixed();
-      "frames": test_frames();
-      "directory": test_directory();
-      "tckstop": test_tckstop();
-      "bistmid": test_bistmid();
-      "hammer": test_hammer();
-      "bistabort": test_bistabort();
-      "tones": test_tones();
-      "resets": test_resets();
-      "capture": test_capture();
-      "edges": test_edges();
-      "carry": test_carry();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A list such as +test=tckstop,edges runs its tests one after another in one simulation.
+    begin
+      string names [$];
+      int from;
+      from = 0;
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          names.push_back(test_name.substr(from, k - 1));
+          from = k + 1;
+        end
+      end
+      foreach (names[n]) begin
+        if (n > 0) between_tests();
+        case (names[n])
+          "workload": test_workload();
+          "mixed": test_mixed();
+          "frames": test_frames();
+          "directory": test_directory();
+          "tckstop": test_tckstop();
+          "bistmid": test_bistmid();
+          "hammer": test_hammer();
+          "bistabort": test_bistabort();
+          "tones": test_tones();
+          "resets": test_resets();
+          "capture": test_capture();
+          "edges": test_edges();
+          "carry": test_carry();
+          default: fail($sformatf("unknown test %s", names[n]));
+        endcase
+      end
+    end
 
     $display("csx_tb: test %s: %0d checks, %0d errors, %0d reads, %0d tx frames, %0d rx frames, cycle %0d",
              test_name, checks, errors, pc_reads, tx_frames_seen, rx_frames_sent, cycle);
