@@ -154,9 +154,11 @@ module csx_tb;
     end
   end
 
+  real apb_half = 5.0;
+
   initial begin
     #1.3;
-    forever #5 clk_apb = ~clk_apb;
+    forever #(apb_half) clk_apb = ~clk_apb;
   end
 
   initial begin
@@ -2731,6 +2733,107 @@ module csx_tb;
     check_counters("carry");
   endtask
 
+  // APB RESET OVER A WAITING ACCESS
+  // An access started as the core leaves reset waits for the directory clear, and rst_apb_n
+  // abandons it there. The access issued right after the release must be served as issued,
+  // whether or not the abandoned write took effect before it.
+  // Most trials run clk_apb at 1.5 ns. At 10 ns the shortest APB reset outlasts the clear, so
+  // the abandoned access has been answered before the release and those trials rarely meet it.
+  localparam logic [31:0] APB_RESET_A = 32'h0800_0100;
+  localparam logic [31:0] APB_RESET_B = 32'h0800_0200;
+  localparam logic [31:0] APB_RESET_EXTRA = 32'h8000_0123;
+  localparam int NEXT_DIR_WRITE = 0;
+  localparam int NEXT_EXTRA_WRITE = 1;
+  localparam int NEXT_DIR_READ = 2;
+
+  task automatic set_apb_period(real period);
+    apb_half = period / 2.0;
+  endtask
+
+  task automatic apb_reset_trial(real apb_period, bit abandon_write, int next_kind);
+    logic [31:0] unused;
+    logic [31:0] answer;
+    logic [31:0] dir_value;
+    logic [31:0] extra_value;
+    bit error;
+    bit next_error;
+    bit abandoned;
+    int delay;
+    string what;
+
+    // rx_tready waits for the directory clear as well, so the trial starts on the other two readies
+    set_apb_period(apb_period);
+    core_reset_pulse(4);
+    while (ch_ready !== 1'b1 || pc_req_ready !== 1'b1) @(posedge clk_core);
+
+    // abandoned access to DIR_5, rst_apb_n low for four clk_apb periods
+    delay = random_range(4, 24);
+    fork
+      apb_access(abandon_write, REG_DIR + 12'h14, APB_RESET_A, unused, error);
+      begin
+        wait (apb_psel === 1'b1);
+        repeat (delay) @(posedge clk_core);
+        #0.1 rst_apb_n = 1'b0;
+        #(8.0 * apb_half) rst_apb_n = 1'b1;
+      end
+    join
+    abandoned = apb_aborted;
+
+    // the next access in the first clk_apb cycle after the release
+    case (next_kind)
+      NEXT_DIR_WRITE: apb_access(1'b1, REG_DIR + 12'h14, APB_RESET_B, answer, next_error);
+      NEXT_EXTRA_WRITE: apb_access(1'b1, REG_EXTRA + 12'hC, APB_RESET_EXTRA, answer, next_error);
+      default: apb_access(1'b0, REG_DIR + 12'h14, '0, answer, next_error);
+    endcase
+    apb_read(REG_DIR + 12'h14, dir_value);
+    apb_read(REG_EXTRA + 12'hC, extra_value);
+
+    what = $sformatf("rst_apb_n %0d core cycles into a %s of DIR_5 (clk_apb %0.1f ns)", delay,
+                     abandon_write ? "write" : "read", apb_period);
+    if (!abandoned) what = {what, ", which ended before it"};
+    case (next_kind)
+      NEXT_DIR_WRITE: what = {what, ", then a write of DIR_5"};
+      NEXT_EXTRA_WRITE: what = {what, ", then a write of EXTRA_3"};
+      default: what = {what, ", then a read of DIR_5"};
+    endcase
+    note($sformatf("apbreset: %s: next access %h PSLVERR %0d, DIR_5 %h, EXTRA_3 %h", what, answer, next_error,
+                   dir_value, extra_value));
+    if (next_error) begin
+      fail($sformatf("%s: the access ended with PSLVERR", what));
+      return;
+    end
+    case (next_kind)
+      NEXT_DIR_WRITE: begin
+        if (dir_value !== APB_RESET_B) fail($sformatf("%s: DIR_5 reads %h, not the %h written", what, dir_value, APB_RESET_B));
+        else if (extra_value !== 32'h0) fail($sformatf("%s: EXTRA_3 reads %h, not 0", what, extra_value));
+        else pass_check();
+      end
+      NEXT_EXTRA_WRITE: begin
+        if (extra_value !== APB_RESET_EXTRA)
+          fail($sformatf("%s: EXTRA_3 reads %h, not the %h written", what, extra_value, APB_RESET_EXTRA));
+        else if (dir_value !== 32'h0 && !(abandon_write && dir_value === APB_RESET_A))
+          fail($sformatf("%s: DIR_5 reads %h", what, dir_value));
+        else pass_check();
+      end
+      default: begin
+        if (answer !== dir_value)
+          fail($sformatf("%s: the read returned %h, but DIR_5 reads %h afterwards", what, answer, dir_value));
+        else if (dir_value !== 32'h0 && !(abandon_write && dir_value === APB_RESET_A))
+          fail($sformatf("%s: DIR_5 reads %h", what, dir_value));
+        else pass_check();
+      end
+    endcase
+  endtask
+
+  task automatic test_apbreset();
+    power_on();
+    for (int n = 0; n < 9; n++) apb_reset_trial(1.5, 1'b1, n % 3);
+    for (int n = 0; n < 3; n++) apb_reset_trial(1.5, 1'b0, n == 2 ? NEXT_EXTRA_WRITE : NEXT_DIR_WRITE);
+    for (int n = 0; n < 3; n++) apb_reset_trial(10.0, 1'b1, n);
+    set_apb_period(10.0);
+    wait_core_up("after the APB reset trials");
+  endtask
+
   // The bench's own state and settings go back to their start values between two tests of one run.
   task automatic between_tests();
     abort_traffic();
@@ -2739,6 +2842,7 @@ module csx_tb;
     forget_configuration();
     clear_expected_counts();
     store_forget_all();
+    set_apb_period(10.0);
     set_core_period(core_period_plusarg);
     tck_running = 1'b1;
     tx_hold = 1'b0;
@@ -2812,6 +2916,7 @@ module csx_tb;
           "capture": test_capture();
           "edges": test_edges();
           "carry": test_carry();
+          "apbreset": test_apbreset();
           default: fail($sformatf("unknown test %s", names[n]));
         endcase
       end
