@@ -2834,6 +2834,88 @@ module csx_tb;
     wait_core_up("after the APB reset trials");
   endtask
 
+  // SOUNDING TAIL AFTER A CORE RESET
+  // The estimator is not reset with the block. Once the block is programmed again it sends the
+  // rest of the slot 1 sounding without ch_first and then a slot 7 sounding. The rest must be
+  // taken and discarded, with no frame and no count, and the slot 7 frame must come out alone.
+  task automatic configure_tail();
+    set_ng16(1'b0);
+    set_range(0, 1'b1, -1020, -2);
+    set_range(1, 1'b1, 2, 1020);
+    for (int s = 0; s < 8; s++) set_directory(s, 1'b1, 256 * s, 2048);
+    clear_counters();
+  endtask
+
+  task automatic tail_trial(int tail_slot);
+    int tones [$];
+    ch_item_t rest [$];
+    int delay;
+    int length;
+    int taken;
+    int count;
+    int frames_before;
+
+    configure_tail();
+    for (int t = -1020; t <= -2; t += 4) tones.push_back(t);
+    for (int t = 2; tones.size() < 300; t += 4) tones.push_back(t);
+    taken = ch_accepted;
+    send_sounding(1, tones, no_matrices);
+    while (ch_accepted == taken) @(posedge clk_core);
+
+    // rst_core_n in mid-sounding, with the transfers not yet taken kept back
+    delay = random_range(50, 300);
+    length = random_range(4, 9);
+    core_cycles(delay);
+    fork
+      core_reset_pulse(length);
+      begin
+        do begin
+          @(posedge clk_core);
+          #0.2;
+        end while (ch_ready !== 1'b0);
+        rest = ch_queue;
+        taken = ch_accepted - taken;
+        abort_traffic();
+      end
+    join
+    wait_core_up("tail: after rst_core_n");
+    settle_after_abort();
+    forget_configuration();
+    clear_expected_counts();
+    configure_tail();
+    if (rest.size() == 0) begin
+      fail($sformatf("tail: all 300 transfers were taken before rst_core_n, %0d cycles in", delay));
+      return;
+    end
+
+    // the rest without ch_first, then the slot 7 sounding
+    foreach (rest[k]) begin
+      rest[k].first = 1'b0;
+      rest[k].slot = 6'(k == 0 ? tail_slot : random_range(0, 63));
+      ch_queue.push_back(rest[k]);
+      ch_kept_queue.push_back(tone_kept(int'($signed(rest[k].tone))));
+    end
+    count = random_range(40, 240);
+    tones.delete();
+    for (int t = 0; t < count; t++) tones.push_back(-1020 + 4 * t);
+    frames_before = tx_frames_seen;
+    send_sounding(7, tones, no_matrices);
+    wait_tx_done(20000);
+    core_cycles(2000);
+    note($sformatf("tail: rst_core_n %0d cycles in for %0d cycles, %0d transfers before it and %0d after it",
+                   delay, length, taken, rest.size()));
+    note($sformatf("tail: ch_slot %0d on the first transfer after it, then %0d tones for slot 7, %0d frame(s) out",
+                   tail_slot, count, tx_frames_seen - frames_before));
+    check_counters($sformatf("tail with ch_slot %0d", tail_slot));
+  endtask
+
+  task automatic test_tail();
+    power_on();
+    tail_trial(random_range(0, 7));
+    tail_trial(random_range(8, 63));
+    tail_trial(1);
+  endtask
+
   // The bench's own state and settings go back to their start values between two tests of one run.
   task automatic between_tests();
     abort_traffic();
@@ -2917,6 +2999,7 @@ module csx_tb;
           "edges": test_edges();
           "carry": test_carry();
           "apbreset": test_apbreset();
+          "tail": test_tail();
           default: fail($sformatf("unknown test %s", names[n]));
         endcase
       end
