@@ -2916,6 +2916,74 @@ module csx_tb;
     tail_trial(1);
   endtask
 
+  // RECEIVE RATE
+  // Frames come back to back with rx_tvalid high throughout, so in steady state a frame's first beat
+  // is taken as a receive buffer frees, and the interval between first beats is the time the block
+  // spends on a frame. Every partition must rebuild one tone every P cycles. The interface gives no
+  // time a frame beyond its tones, so the only allowance is a cycle for each of the header and CRC
+  // beats, which carry no tone.
+  localparam int RATE_FRAME_ALLOWANCE = 2;
+
+  task automatic rate_phase(int first_frame, int end_frame, int count);
+    int low;
+    int high;
+    longint cycles;
+    real frame_cycles;
+    real tone_cycles;
+    int limit;
+
+    // the window leaves out the frames that filled the buffers and the change of frame size
+    low = first_frame + 3;
+    high = end_frame < rx_frame_start_cycle.size() ? end_frame : rx_frame_start_cycle.size() - 1;
+    if (high - low < 4) begin
+      fail($sformatf("rate: too few %0d-tone frames were taken for a window", count));
+      return;
+    end
+    cycles = rx_frame_start_cycle[high] - rx_frame_start_cycle[low];
+    frame_cycles = real'(cycles) / real'(high - low);
+    tone_cycles = frame_cycles / (real'(count) / 4.0);
+    limit = ((count + 3) / 4) * csx_sched_pkg::P + RATE_FRAME_ALLOWANCE;
+    $display("rate: %0d-tone frames: %0.1f cycles a frame over %0d frames, %0.2f a tone per partition (slots_per_tone %0.1f), at most %0d",
+             count, frame_cycles, high - low, tone_cycles, real'(csx_sched_pkg::L) * tone_cycles, limit);
+    $display("FIGURE rate_frame_cycles_%0d %0.2f", count, frame_cycles);
+    $display("FIGURE rate_tone_cycles_%0d %0.3f", count, tone_cycles);
+    if (frame_cycles > real'(limit))
+      fail($sformatf("rate: %0d-tone frames take %0.1f cycles a frame (%0.2f a tone per partition), more than %0d at P = %0d",
+                     count, frame_cycles, tone_cycles, limit, csx_sched_pkg::P));
+    else pass_check();
+  endtask
+
+  task automatic test_rate();
+    int base;
+    power_on();
+    set_ng16(1'b0);
+    for (int s = 0; s < 8; s++) set_directory(s, 1'b1, 256 * s, 256);
+    clear_counters();
+    rx_gap_percent = 0;
+    pc_mode = PC_IDLE;
+
+    // One frame is queued a cycle, which keeps rx_tvalid high because every frame has five beats
+    // or more. Queuing them all in one time step would not converge in Verilator.
+    base = rx_frame_start_cycle.size();
+    for (int n = 0; n < 128; n++) begin
+      if (n < 8) send_frame(n, 0, 256, RX_GOOD);
+      else if (n < 68) send_frame(random_range(0, 7), 4 * random_range(0, 60), 16, RX_GOOD);
+      else send_frame(random_range(0, 7), 4 * random_range(0, 63), 4, RX_GOOD);
+      @(posedge clk_core);
+    end
+    wait_rx_verdicts(400000);
+    if (rx_frame_start_cycle.size() - base != 128)
+      fail($sformatf("rate: %0d of 128 frames were taken", rx_frame_start_cycle.size() - base));
+    $display("rate: L = %0d, P = %0d, 128 frames in %0d cycles", csx_sched_pkg::L, csx_sched_pkg::P,
+             rx_frame_start_cycle[rx_frame_start_cycle.size() - 1] - rx_frame_start_cycle[base]);
+    rate_phase(base, base + 8, 256);
+    rate_phase(base + 8, base + 68, 16);
+    rate_phase(base + 68, base + 128, 4);
+
+    store_drain(400);
+    check_counters("rate");
+  endtask
+
   // The bench's own state and settings go back to their start values between two tests of one run.
   task automatic between_tests();
     abort_traffic();
@@ -3000,6 +3068,7 @@ module csx_tb;
           "carry": test_carry();
           "apbreset": test_apbreset();
           "tail": test_tail();
+          "rate": test_rate();
           default: fail($sformatf("unknown test %s", names[n]));
         endcase
       end
