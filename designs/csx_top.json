@@ -79,13 +79,13 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed",
-      "+test=frames",
+      "+test=frames,rate",
       "+test=directory",
       "+test=tckstop",
       "+test=bistmid",
       "+test=hammer",
       "+test=tones",
-      "+test=resets",
+      "+test=resets,apbreset,tail",
       "+test=capture",
       "+test=bistabort",
       "+test=edges"
