@@ -33,7 +33,8 @@ signoff-coverage-%:
 	signoff run signoff/$*.toml --only coverage -j 2 --out $(OUT)/$*_coverage
 
 # LONG TESTBENCH RUNS
-# Runs of the top testbench that the sign-off list leaves out. Each has a fault run that must fail.
+# Runs of the top testbench that the sign-off list leaves out. The carry and edge-case runs each have
+# a fault run that must fail.
 BENCH_TB = tb/models/fakeram_256x128.v tb/models/fakeram7_64x28.v tb/csx_ref_pkg.sv tb/csx_tb.sv
 bench_sim = $(GATE_SIM) $(GATE_SIM_TOP) csx_tb $(GATE_SIM_FILES) $(GATE)/cells.f $(1) $(BENCH_TB) $(2) > $(3) 2>&1
 
@@ -57,6 +58,14 @@ bench-edges-fault: $(GATE)/cells.f
 	if $(call bench_sim,$(subst rtl/top/csx_tap.sv,$(OUT)/edges_fault/csx_tap.sv,$(FILES_csx_top)),+test=edges,$(OUT)/edges_fault/sim.log); \
 	  then echo "the edge-case run passed a faulty TAP"; exit 1; fi
 	grep -q "CHECK FAILED: IDCODE scan with pauses" $(OUT)/edges_fault/sim.log
+
+# The receive rate at L = 8 and 9, with the schedule package generated for that L in place of
+# rtl/gen/csx_sched_pkg.sv. Every partition must rebuild one tone every P cycles.
+bench-rate-8 bench-rate-9: bench-rate-%: $(GATE)/cells.f
+	mkdir -p $(OUT)/rate_$*
+	python3 model/gen_schedule.py --L $* --out $(OUT)/rate_$*/csx_sched_pkg.sv > $(OUT)/rate_$*/schedule.log
+	$(call bench_sim,$(subst rtl/gen/csx_sched_pkg.sv,$(OUT)/rate_$*/csx_sched_pkg.sv,$(FILES_csx_top)),+test=rate,$(OUT)/rate_$*/sim.log)
+	tail -n 1 $(OUT)/rate_$*/sim.log | grep -qx "BENCH PASS"
 
 signoff-early-%: place-%
 	signoff run signoff/$*.toml --early build/$*/place.def --out $(OUT)/$*_early
@@ -137,7 +146,8 @@ check: model-test signoff-design-csx_part signoff-design-csx_top
 
 mutants: signoff-mutants-csx_part signoff-mutants-csx_top
 
-coverage: signoff-coverage-csx_part signoff-coverage-csx_top bench-carry bench-carry-fault bench-edges-fault
+coverage: signoff-coverage-csx_part signoff-coverage-csx_top bench-carry bench-carry-fault bench-edges-fault \
+  bench-rate-8 bench-rate-9
 
 ci-function: check mutants coverage
 
@@ -160,4 +170,4 @@ ci:
 
 .PHONY: release signoff schedule cases model-test check check-floorplan ci ci-function ci-layout mutants coverage \
   check-floorplan-csx_part check-floorplan-csx_top check-floorplan-fault layout signoff \
-  bench-carry bench-carry-fault bench-edges-fault
+  bench-carry bench-carry-fault bench-edges-fault bench-rate-8 bench-rate-9
