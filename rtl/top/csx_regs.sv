@@ -58,6 +58,8 @@ module csx_regs (
   logic          armed_q;
   logic          ack_q;
   logic          halt_q;
+  logic          dropped_q;               // req fell before the answer
+  logic          abandoned;
 
   // A local copy of the reset keeps the wide reset tree out of the access sequence.
   always_ff @(posedge clk) begin
@@ -195,16 +197,23 @@ module csx_regs (
     end
   end
 
+  // An access whose req falls before it is answered, as at an APB reset, finishes
+  // without an acknowledge. The APB side may already hold a new request, which is
+  // then taken from IDLE instead of being answered with the old result.
+  assign abandoned = dropped_q || !req_sync;
+
   always_ff @(posedge clk) begin
     if (halt_q) begin
       state_q <= IDLE;
       armed_q <= 1'b0;
       ack_q <= 1'b0;
       dir_req_q <= 1'b0;
+      dropped_q <= 1'b0;
     end else begin
       if (!req_sync) begin
         armed_q <= 1'b1;
       end
+      dropped_q <= state_q != IDLE && abandoned;
       case (state_q)
         IDLE: begin
           if (req_sync && armed_q) begin
@@ -220,6 +229,8 @@ module csx_regs (
           if (dir_hit_q) begin
             dir_req_q <= 1'b1;
             state_q <= DIRECTORY;
+          end else if (abandoned) begin
+            state_q <= IDLE;
           end else begin
             ack_q <= 1'b1;
             state_q <= ANSWER;
@@ -228,8 +239,8 @@ module csx_regs (
         DIRECTORY: begin
           if (dir_ack) begin
             dir_req_q <= 1'b0;
-            ack_q <= 1'b1;
-            state_q <= ANSWER;
+            ack_q <= !abandoned;
+            state_q <= abandoned ? IDLE : ANSWER;
           end
         end
         ANSWER: begin
