@@ -649,7 +649,9 @@ resets may be applied alone or together, in any order.
        without completion. A write that had already reached the core may take
        effect. Core traffic goes on.
      - An access in the first cycle after the release is served normally, after
-       any acknowledge of an abandoned access has drained.
+       any acknowledge of an abandoned access has drained. The core finishes
+       an abandoned access before it takes the new one, so an abandoned write
+       that takes effect does so first.
    * - rst_tck_n
      - The TAP enters Test-Logic-Reset, the instruction becomes IDCODE and
        TESTCTRL 00. A test mode that was set ends (section Modes).

@@ -458,7 +458,10 @@ Minimum lengths, derived from what each reset must clear:
 * rst_apb_n is low for at least 4 clk_apb cycles (40 ns) with clk_apb running,
   by the same synchronizer argument. After the release a new access waits until
   the core's acknowledge of an abandoned access has fallen, which the core
-  drives low within three clk_core cycles of seeing the request fall.
+  drives low within three clk_core cycles of seeing the request fall. An access
+  that the core still holds when its request falls (in decode, behind a counter
+  carry or in the directory window) finishes without an acknowledge, and the
+  core takes the new request from idle only after that.
 * rst_tck_n is asynchronous. It is low for at least one clk_tck period (20 ns)
   with TCK running, or for any width above 1 ns with TCK stopped. TMS should be
   held high while it is released, so the controller stays in Test-Logic-Reset
