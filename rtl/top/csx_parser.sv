@@ -130,8 +130,9 @@ module csx_parser (
   end
 
   // FRAME WRITER
-  // A frame takes a buffer at its header beat and keeps it until it is dropped or fully parsed. Beats past
-  // the buffer are accepted and discarded up to tlast, and the frame is then dropped for its length.
+  // A frame takes a buffer at its header beat and keeps it until it is dropped or its last payload beat is
+  // read. Beats past the buffer are accepted and discarded up to tlast, and the frame is then dropped for
+  // its length.
   logic [127:0] head_data;
   logic         head_last;
   logic         in_frame;
@@ -325,27 +326,33 @@ module csx_parser (
   end
 
   // PARSE CONTROL
+  // The next checked frame is looked up and its entry checked while the frame ahead still sends its
+  // tones. A frame that passes waits in PARSE_WAIT until the stream is free.
   typedef enum logic [1:0] {
     PARSE_IDLE,
     PARSE_LOOKUP,
     PARSE_CHECK,
-    PARSE_STREAM
+    PARSE_WAIT
   } parse_state_t;
 
   parse_state_t parse_state;
   logic         lookup_start;
   logic         lookup_ack_q;
   logic [27:0]  lookup_entry_q;
+  logic         lookup_buffer;
   logic         frame_event;
   logic         drop_dir_event;
-  logic         parse_buffer;
-  logic [11:0]  end_g;          // first_g + count of the frame being parsed
+  logic         streaming;
+  logic         stream_take;
+  logic         parse_buffer;   // buffer of the frame being streamed
+  logic [11:0]  end_g;          // first_g + count of the frame being checked
   logic [11:0]  end_g_near;
   logic [10:0]  first_g_near;
   logic [10:0]  base_near;
   logic [10:0]  tone_start;     // base + first_g of the frame being checked
   logic [10:0]  tone_start_near;
-  logic [1:0]   stream_start;   // first and second stream cycles
+  logic         start_capture;
+  logic         stream_start;
   logic         store_fits;
   logic         store_fits_near;
   logic [11:0]  store_room;     // tones left in the store above end_g
@@ -357,12 +364,13 @@ module csx_parser (
   logic [10:0]  tone_address;
   logic [8:0]   tones_left;
   logic [7:0]   fetch_index;
-  logic [7:0]   fetch_beats;
+  logic [7:0]   fetch_left;     // payload beats not yet read
   logic [1:0]   phase;
   logic         emit;
   logic         last_tone;
 
   assign ready_pop   = parse_state == PARSE_IDLE && ready_count != 2'd0;
+  assign stream_take = parse_state == PARSE_WAIT && !streaming;
   assign last_tone   = emit && tones_left == 9'd1;
   assign entry_ok    = entry_valid && entry_in_limit && entry_in_store;
 
@@ -370,11 +378,9 @@ module csx_parser (
     if (rst) begin
       parse_state    <= PARSE_IDLE;
       lookup_start   <= 1'b0;
-      frame_event    <= 1'b0;
       drop_dir_event <= 1'b0;
     end else begin
       lookup_start   <= 1'b0;
-      frame_event    <= 1'b0;
       drop_dir_event <= 1'b0;
       case (parse_state)
         PARSE_IDLE: begin
@@ -388,12 +394,11 @@ module csx_parser (
             parse_state <= PARSE_CHECK;
         end
         PARSE_CHECK: begin
-          parse_state    <= entry_ok ? PARSE_STREAM : PARSE_IDLE;
-          frame_event    <= entry_ok;
+          parse_state    <= entry_ok ? PARSE_WAIT : PARSE_IDLE;
           drop_dir_event <= !entry_ok;
         end
         default: begin
-          if (last_tone)
+          if (stream_take)
             parse_state <= PARSE_IDLE;
         end
       endcase
@@ -402,9 +407,26 @@ module csx_parser (
 
   always_ff @(posedge clk) begin
     if (ready_pop) begin
-      parse_buffer <= ready_buffer[0];
-      lookup_slot  <= header_slot[ready_buffer[0]];
+      lookup_buffer <= ready_buffer[0];
+      lookup_slot   <= header_slot[ready_buffer[0]];
     end
+  end
+
+  // STREAM CONTROL
+  // RX_FRAMES counts a frame when the stream takes it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      streaming   <= 1'b0;
+      frame_event <= 1'b0;
+    end else begin
+      streaming   <= stream_take || (streaming && !last_tone);
+      frame_event <= stream_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_take)
+      parse_buffer <= lookup_buffer;
   end
 
   // ENTRY CHECK
@@ -413,11 +435,11 @@ module csx_parser (
   // cycles after it at the earliest. The check registers load every cycle and are read only in
   // PARSE_CHECK, the cycle after lookup_ack_q.
   always_ff @(posedge clk) begin
-    end_g           <= 12'(header_first_g[parse_buffer]) + 12'(header_count[parse_buffer]);
+    end_g           <= 12'(header_first_g[lookup_buffer]) + 12'(header_count[lookup_buffer]);
     store_fits      <= end_g <= 12'd2048;
     store_room      <= 12'd2048 - end_g;
     end_g_near      <= end_g;
-    first_g_near    <= header_first_g[parse_buffer];
+    first_g_near    <= header_first_g[lookup_buffer];
     store_fits_near <= store_fits;
     store_room_near <= store_room;
   end
@@ -428,7 +450,20 @@ module csx_parser (
     entry_in_store <= store_fits_near && 12'(lookup_entry_q[26:16]) <= store_room_near;
     base_near       <= lookup_entry_q[26:16];
     tone_start      <= base_near + first_g_near;
-    tone_start_near <= tone_start;
+  end
+
+  // The start address is held from the cycle after PARSE_CHECK until the stream takes the frame,
+  // because the directory answer behind it is gone by then.
+  always_ff @(posedge clk) begin
+    if (rst)
+      start_capture <= 1'b0;
+    else
+      start_capture <= parse_state == PARSE_CHECK;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_capture)
+      tone_start_near <= tone_start;
   end
 
   // The checks start with the first reset, since a simulation from a random start means nothing before it.
@@ -441,7 +476,7 @@ module csx_parser (
 
   near_copies_settled : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     (parse_state == PARSE_LOOKUP && lookup_ack_q) |->
-      end_g_near == 12'(header_first_g[parse_buffer]) + 12'(header_count[parse_buffer])
+      end_g_near == 12'(header_first_g[lookup_buffer]) + 12'(header_count[lookup_buffer])
       && store_fits_near == (end_g_near <= 12'd2048) && store_room_near == 12'd2048 - end_g_near);
 
   // DIRECTORY PORT REGISTERS
@@ -472,14 +507,6 @@ module csx_parser (
     end
   end
 
-  always_comb begin
-    buffer_release = '0;
-    if (status_valid && !frame_good)
-      buffer_release[status_buffer] = 1'b1;
-    if ((parse_state == PARSE_CHECK && !entry_ok) || last_tone)
-      buffer_release[parse_buffer] = 1'b1;
-  end
-
   // PAYLOAD FETCH
   logic [127:0] sram_rdata [2];
   logic [127:0] fetch_data [FETCH_DEPTH];
@@ -490,7 +517,7 @@ module csx_parser (
   logic         fetch_issue_q;
   logic         fetch_pop;
 
-  assign fetch_issue = parse_state == PARSE_STREAM && fetch_index != fetch_beats
+  assign fetch_issue = streaming && fetch_left != 8'd0
                     && fetch_used + 2'(fetch_issue_q) + 2'd1 <= 2'(FETCH_DEPTH);
 
   always_ff @(posedge clk) begin
@@ -515,12 +542,26 @@ module csx_parser (
   end
 
   always_ff @(posedge clk) begin
-    if (parse_state == PARSE_CHECK) begin
+    if (stream_take) begin
       fetch_index <= '0;
-      fetch_beats <= 8'((11'(header_count[parse_buffer]) * 11'd3 + 11'd3) >> 2);
+      fetch_left  <= 8'((11'(header_count[lookup_buffer]) * 11'd3 + 11'd3) >> 2);
     end else if (fetch_issue) begin
       fetch_index <= fetch_index + 8'd1;
+      fetch_left  <= fetch_left - 8'd1;
     end
+  end
+
+  // BUFFER RELEASE
+  // The stream frees its buffer with the last payload read, while the fetch queue and the carry still
+  // hold tones, so that the frame after next can arrive and be checked meanwhile.
+  always_comb begin
+    buffer_release = '0;
+    if (status_valid && !frame_good)
+      buffer_release[status_buffer] = 1'b1;
+    if (parse_state == PARSE_CHECK && !entry_ok)
+      buffer_release[lookup_buffer] = 1'b1;
+    if (fetch_issue && fetch_left == 8'd1)
+      buffer_release[parse_buffer] = 1'b1;
   end
 
   // TONE UNPACK
@@ -537,7 +578,7 @@ module csx_parser (
   assign target          = tone_address[1:0];
   assign fetch_head_data = fetch_data[fetch_head];
   assign need_beat       = phase != 2'd3;
-  assign emit            = parse_state == PARSE_STREAM && tones_left != 9'd0
+  assign emit            = streaming && tones_left != 9'd0
                         && (!need_beat || fetch_used != 2'd0) && credits[target] != 2'd0;
   assign fetch_pop       = emit && need_beat;
 
@@ -550,27 +591,27 @@ module csx_parser (
     endcase
   end
 
-  // The start address crosses from the directory answer in three registers and is loaded in the second
-  // stream cycle. The first tone needs a fetched beat and comes one cycle later at the earliest.
+  // The start address crosses from the directory answer in three registers and is loaded in the cycle
+  // after the take. The first tone waits for a fetched beat, which comes two cycles later at the earliest.
   always_ff @(posedge clk) begin
     if (rst)
-      stream_start <= '0;
+      stream_start <= 1'b0;
     else
-      stream_start <= {stream_start[0], parse_state == PARSE_CHECK && entry_ok};
+      stream_start <= stream_take;
   end
 
   always_ff @(posedge clk) begin
-    if (stream_start[1])
+    if (stream_start)
       tone_address <= tone_start_near;
     else if (emit)
       tone_address <= tone_address + 11'd1;
   end
 
-  start_before_tone : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) |stream_start |-> !emit);
+  start_before_tone : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) stream_start |-> !emit);
 
   always_ff @(posedge clk) begin
-    if (parse_state == PARSE_CHECK) begin
-      tones_left   <= header_count[parse_buffer];
+    if (stream_take) begin
+      tones_left   <= header_count[lookup_buffer];
       phase        <= '0;
     end else if (emit) begin
       tones_left   <= tones_left - 9'd1;
