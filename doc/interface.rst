@@ -352,6 +352,15 @@ payload bits count only through the CRC. Tone t of an accepted frame
 base + g. rx_tready is low while both buffers hold frames that wait for the
 checks or the parser.
 
+The directory lookup and entry check of the next frame overlap the tones of the
+frame ahead, and the parser passes at most one frame every 11 clk_core cycles
+to the partitions. Back-to-back frames are therefore rebuilt at one tone per P
+cycles in each partition whenever a partition's share of a frame takes 11
+cycles or more at that rate. For a first_g that is a multiple of 4 the share is
+ceil(count / 4) tones, so this holds for every frame at L = 3, 4 and 6 and for
+frames of five tones or more at L = 8 and 9. Shorter frames at L = 8 and 9 take
+11 cycles each.
+
 Directory
 =========
 

@@ -1043,7 +1043,8 @@ The RTL is frozen at commit 4edd4c3 (rtl/ and the schedule package it
 generates). The whole sign-off runs of both levels, in run r09 and again in the
 release run r11, called for no RTL change. Each miss they found was mended in
 the flow, the constraints or the sign-off configuration, or stands open in the
-sign-off pending list, and rtl/ has had no commit since the freeze. From the freeze on, a change to rtl/ needs a reason
+sign-off pending list. Since the freeze rtl/ has changed only to mend faults
+that a failing test showed. From the freeze on, a change to rtl/ needs a reason
 from a report, a review finding or a failing test, named in its commit message,
 and is run again through the whole sign-off of both levels. The testbench,
 models and checks may still grow.
