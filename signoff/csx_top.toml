@@ -139,7 +139,7 @@ reason = "a counter carries into its upper half after 65,536 events, too many fo
 [[coverage.exclude]]
 module = "csx_parser"
 text = ["if (frame_good)"]
-reason = "the parse queue pops in the first idle cycle with a checked frame waiting. Then either the frame ahead released its buffer a cycle before or the waiting frame was checked a cycle before, and a good frame has at least three beats, so no other frame finishes its check in the cycle of a pop"
+reason = "the parse queue pops in the first idle cycle of the entry check with a checked frame waiting. Then either the frame ahead left the check a cycle before, keeping its buffer past the pop or freeing it a cycle before, or the waiting frame was checked a cycle before, and a good frame has at least three beats, so no other frame finishes its check in the cycle of a pop"
 
 [[coverage.exclude]]
 module = "csx_store"
