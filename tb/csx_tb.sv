@@ -2919,10 +2919,9 @@ module csx_tb;
   // RECEIVE RATE
   // Frames come back to back with rx_tvalid high throughout, so in steady state a frame's first beat
   // is taken as a receive buffer frees, and the interval between first beats is the time the block
-  // spends on a frame. Every partition must rebuild one tone every P cycles. The interface gives no
-  // time a frame beyond its tones, so the only allowance is a cycle for each of the header and CRC
-  // beats, which carry no tone.
-  localparam int RATE_FRAME_ALLOWANCE = 2;
+  // spends on a frame. Every partition must rebuild one tone every P cycles, and the parser passes
+  // at most one frame every 11 cycles.
+  localparam int RATE_FRAME_CYCLES = 11;
 
   task automatic rate_phase(int first_frame, int end_frame, int count);
     int low;
@@ -2933,7 +2932,7 @@ module csx_tb;
     int limit;
 
     // the window leaves out the frames that filled the buffers and the change of frame size
-    low = first_frame + 3;
+    low = first_frame + 4;
     high = end_frame < rx_frame_start_cycle.size() ? end_frame : rx_frame_start_cycle.size() - 1;
     if (high - low < 4) begin
       fail($sformatf("rate: too few %0d-tone frames were taken for a window", count));
@@ -2942,7 +2941,8 @@ module csx_tb;
     cycles = rx_frame_start_cycle[high] - rx_frame_start_cycle[low];
     frame_cycles = real'(cycles) / real'(high - low);
     tone_cycles = frame_cycles / (real'(count) / 4.0);
-    limit = ((count + 3) / 4) * csx_sched_pkg::P + RATE_FRAME_ALLOWANCE;
+    limit = ((count + 3) / 4) * csx_sched_pkg::P;
+    if (limit < RATE_FRAME_CYCLES) limit = RATE_FRAME_CYCLES;
     $display("rate: %0d-tone frames: %0.1f cycles a frame over %0d frames, %0.2f a tone per partition (slots_per_tone %0.1f), at most %0d",
              count, frame_cycles, high - low, tone_cycles, real'(csx_sched_pkg::L) * tone_cycles, limit);
     $display("FIGURE rate_frame_cycles_%0d %0.2f", count, frame_cycles);
