@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -98,6 +99,42 @@ def apb_word(offset, data):
 
 
 # CORE CASES
+# The rows of the sparse example are given in codes.
+SPARSE_EXAMPLE = [
+    [(0, 0), (-438, -359), (-517, 209), (543, -350)],
+    [(0, 0), (-692, -268), (504, 75), (30, 487)],
+    [(171, 426), (271, -262), (617, -26), (373, -418)],
+    [(47, -914), (178, -63), (286, 118), (258, -112)],
+]
+UNIT_PHASES = [(1024, 0), (0, 1024), (-1024, 0), (0, -1024)]
+
+
+def anti_identity():
+    return model.pack_matrix([[(1024 if r + c == 3 else 0, 0) for c in range(4)] for r in range(4)])
+
+
+def phased_permutation(order, phases):
+    """Column c holds UNIT_PHASES[phases[c]] in row order[c]."""
+    return model.pack_matrix([[UNIT_PHASES[phases[c]] if order[c] == r else (0, 0) for c in range(4)]
+                              for r in range(4)])
+
+
+def degenerate_matrices():
+    """The anti-identity, the sparse example and every column permutation of the identity, each with
+    four phase patterns that together give every column each of the phases 1, j, -1 and -j."""
+    matrices = [anti_identity(), model.pack_matrix(SPARSE_EXAMPLE)]
+    for n, order in enumerate(itertools.permutations(range(4))):
+        for shift in range(4):
+            matrices.append(phased_permutation(order, [(shift + (n + 1) * c) % 4 for c in range(4)]))
+    return matrices
+
+
+def degenerate_cases(writer):
+    matrices = degenerate_matrices()
+    writer.write("comp_sparse_matrix.hex", 384, matrices)
+    writer.write("comp_sparse_angles.hex", 96, [model.compress(word) for word in matrices])
+
+
 def special_matrices():
     identity = [[(1024 if r == c else 0, 0) for c in range(4)] for r in range(4)]
     negative = [[(-1024 if r == c else 0, 0) for c in range(4)] for r in range(4)]
@@ -247,6 +284,7 @@ def main():
     rng = random.Random(args.seed)
     writer = CaseWriter(args.out, args.seed)
     core_cases(writer, rng)
+    degenerate_cases(writer)
     tone_cases(writer)
     tx_cases(writer, rng)
     names, outcomes = rx_cases(writer, rng)
