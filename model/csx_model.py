@@ -48,6 +48,9 @@ def cordic_vec(x, y):
         y = wrap(-y, VALUE_BITS)
         z = 32768
     x, y, z = micro_rotations(x, y, z, True)
+    # The angle of a zero vector is 0. Only a zero vector leaves x at 0.
+    if x == 0:
+        z = 0
     return gain_correct(x), z
 
 
@@ -64,6 +67,12 @@ def cordic_rot(x, y, z):
 # QUANTIZER
 def quantize_phi(z):
     return (z & 0xFFFF) >> 7
+
+
+def clamp_psi(z):
+    """A psi is stored in [0, 16383], so the rotations use the angle that is sent."""
+    zs = signed16(z)
+    return 0 if zs < 0 else min(zs, 16383)
 
 
 def quantize_psi(z):
@@ -106,9 +115,23 @@ def unpack_angles(word):
     return [(word >> ANGLE_LSB[a]) & ((1 << ANGLE_BITS[a]) - 1) for a in range(12)]
 
 
+# Z register of the last-row phase that phi(k, i) is taken relative to, for i = 0 to 2
+def column_phase_index(i):
+    return 12 + i
+
+
+def phi_column(a):
+    return int(ANGLE_NAMES[a][4]) - 1
+
+
 def quantize_angles(z_list):
-    return [quantize_psi(z) if ANGLE_IS_PSI[a] else quantize_phi(z)
-            for a, z in enumerate(z_list[:12])]
+    codes = []
+    for a in range(12):
+        if ANGLE_IS_PSI[a]:
+            codes.append(quantize_psi(z_list[a]))
+        else:
+            codes.append(quantize_phi(z_list[a] - z_list[column_phase_index(phi_column(a))]))
+    return codes
 
 
 # MATRIX WORDS
@@ -180,25 +203,25 @@ def op_writes(op):
 
 
 def compression_ops():
+    """Column 3 follows from columns 0 to 2 up to its phase, so no op touches it."""
     ops = []
-
-    # last row to real
-    for c in range(4):
-        ops.append(vec_op(reg_re(3, c), reg_im(3, c), 12 + c))
-        for r in range(3):
-            ops.append(rot_op(reg_re(r, c), reg_im(r, c), 12 + c, 1))
-
     for i in range(3):
+        # phase of the last row, kept for the quantizer and taken out of the rest of that row
+        a = column_phase_index(i)
+        ops.append(vec_op(reg_re(3, i), reg_im(3, i), a))
+        for c in range(i + 1, 3):
+            ops.append(rot_op(reg_re(3, c), reg_im(3, c), a, 1))
+
         # phases of column i
         for k in range(i, 3):
             ops.append(vec_op(reg_re(k, i), reg_im(k, i), phi_index(k, i)))
-            for c in range(i + 1, 4):
+            for c in range(i + 1, 3):
                 ops.append(rot_op(reg_re(k, c), reg_im(k, c), phi_index(k, i), 1))
 
         # Givens rotations below the diagonal
         for l in range(i + 1, 4):
             ops.append(vec_op(reg_re(i, i), reg_re(l, i), psi_index(l, i)))
-            for c in range(i + 1, 4):
+            for c in range(i + 1, 3):
                 ops.append(rot_op(reg_re(i, c), reg_re(l, c), psi_index(l, i), 1))
                 ops.append(rot_op(reg_im(i, c), reg_im(l, c), psi_index(l, i), 1))
     return ops
@@ -233,6 +256,8 @@ def execute_op(op, regs, angles):
     y = regs[op.src_y]
     if op.kind == VEC:
         magnitude, angle = cordic_vec(x, y)
+        if op.dst_z < 12 and ANGLE_IS_PSI[op.dst_z]:
+            angle = clamp_psi(angle)
         return [("R", op.dst_x, magnitude), ("R", op.dst_y, 0), ("Z", op.dst_z, angle)]
     z = angles[op.src_z]
     if op.zneg:

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import filecmp
 import math
+import itertools
 import os
 import random
 import subprocess
@@ -19,6 +20,7 @@ import gen_cases
 import gen_schedule
 
 STEP = math.pi / 256
+ANGLE_LSB = 2 * math.pi / 65536
 failures = []
 
 
@@ -117,7 +119,11 @@ def test_algorithm():
         reference = float_angles(v.copy())
         angle_word = model.compress(word)
         codes = model.unpack_angles(angle_word)
+        # A phi is sent relative to a last-row phase that the datapath measures after the earlier
+        # columns, so only psi is held to its floating-point angle here. Both meet in test_rebuild.
         for a in range(12):
+            if not model.ANGLE_IS_PSI[a]:
+                continue
             value = model.dequantize(codes[a]) * 2 * math.pi / 65536
             error = (value - reference[a] + math.pi) % (2 * math.pi) - math.pi
             worst_angle = max(worst_angle, abs(error) / STEP)
@@ -133,12 +139,130 @@ def test_algorithm():
         worst_rebuild = max(worst_rebuild,
                             numpy.abs(rebuilt - float_rebuild(model.unpack_angles(angle_word))).max() * 1024)
 
-    print("angle error %.2f steps, rebuild error %.2f codes, round trip %.1f codes"
+    print("psi error %.2f steps, rebuild error %.2f codes, round trip %.1f codes"
           % (worst_angle, worst_rebuild, worst_round_trip))
-    check(worst_angle <= 1.0, "angle off the floating-point angle by %.2f steps" % worst_angle)
+    check(worst_angle <= 1.0, "psi off the floating-point angle by %.2f steps" % worst_angle)
     check(worst_rebuild <= 2.0, "rebuilt matrix off the floating-point rebuild by %.2f codes" % worst_rebuild)
     # Round trip error is set by the 9/7-bit angle steps, not by the datapath.
     check(worst_round_trip <= 24.0, "round trip off by %.1f codes" % worst_round_trip)
+
+
+# REBUILD AGAINST THE EXACT DECOMPOSITION
+# The yardstick is the 802.11 decomposition in floating point (last-row phase taken out of each
+# column, psi in [0, pi/2]) quantized with the same codebook and rebuilt in floating point.
+def exact_codes(v):
+    v = v.copy()
+    codes = [0] * 12
+    for i in range(3):
+        v[:, i] *= numpy.exp(-1j * numpy.angle(v[3, i]))
+        for k in range(i, 3):
+            phi = numpy.angle(v[k, i]) % (2 * math.pi)
+            codes[model.phi_index(k, i)] = int(phi / STEP) % 512
+            v[k, :] *= numpy.exp(-1j * phi)
+        for l in range(i + 1, 4):
+            psi = math.atan2(abs(v[l, i]), v[i, i].real)
+            codes[model.psi_index(l, i)] = min(int(psi / STEP), 127)
+            row_i, row_l = v[i].copy(), v[l].copy()
+            v[i] = math.cos(psi) * row_i + math.sin(psi) * row_l
+            v[l] = -math.sin(psi) * row_i + math.cos(psi) * row_l
+    return codes
+
+
+def rebuild_error(v, rebuilt):
+    """Largest column 2-norm of rebuilt - V after the best phase of each column."""
+    worst = 0.0
+    for c in range(4):
+        inner = numpy.vdot(v[:, c], rebuilt[:, c])
+        phase = inner / abs(inner) if abs(inner) > 0 else 1.0
+        worst = max(worst, numpy.linalg.norm(rebuilt[:, c] - phase * v[:, c]))
+    return worst
+
+
+def to_word(v):
+    return model.pack_matrix([[(int(round(v[r][c].real * 1024)), int(round(v[r][c].imag * 1024)))
+                               for c in range(4)] for r in range(4)])
+
+
+def sparse_unitary(rng):
+    """A unitary matrix from random 802.11 angles, many psi at or within 0.02 of 0 and pi/2 and many phi
+    near a multiple of pi/2, with shuffled rows and columns and phased rows and columns."""
+    angles = []
+    for a in range(12):
+        if model.ANGLE_IS_PSI[a]:
+            pick = rng.random()
+            if pick < 0.1:
+                angles.append(rng.choice([0.0, math.pi / 2]))
+            elif pick < 0.35:
+                angles.append(rng.uniform(0, 0.02))
+            elif pick < 0.6:
+                angles.append(math.pi / 2 - rng.uniform(0, 0.02))
+            else:
+                angles.append(rng.uniform(0, math.pi / 2))
+        elif rng.random() < 0.5:
+            angles.append(rng.randrange(4) * math.pi / 2 + rng.uniform(-0.02, 0.02))
+        else:
+            angles.append(rng.uniform(-math.pi, math.pi))
+    v = float_rebuild_angles(angles)
+    rows = list(range(4))
+    columns = list(range(4))
+    rng.shuffle(rows)
+    rng.shuffle(columns)
+    v = v[rows][:, columns]
+    for r in range(4):
+        v[r] *= 1j ** rng.randrange(4)
+    for c in range(4):
+        spread = 0.01 if rng.random() < 0.5 else math.pi
+        v[:, c] *= 1j ** rng.randrange(4) * numpy.exp(1j * rng.uniform(-spread, spread))
+    return v
+
+
+def float_rebuild_angles(angles):
+    v = numpy.eye(4, dtype=complex)
+    for step in model.RECONSTRUCTION_STEPS:
+        angle = angles[model.ANGLE_NAMES.index(step[1])]
+        if step[0] == "G":
+            i, l = step[2], step[3]
+            row_i, row_l = v[i].copy(), v[l].copy()
+            v[i] = math.cos(angle) * row_i - math.sin(angle) * row_l
+            v[l] = math.sin(angle) * row_i + math.cos(angle) * row_l
+        else:
+            v[step[2]] *= numpy.exp(1j * angle)
+    return v
+
+
+# Twelve angles, each allowed half a step of quantization and 32 LSB of datapath error. A change d of
+# one angle moves a rebuilt column by at most d.
+REBUILD_BOUND = 12 * (STEP / 2 + 32 * ANGLE_LSB)
+
+
+def test_rebuild():
+    rng = random.Random(20)
+    permutations = [gen_cases.phased_permutation(order, phases)
+                    for order in itertools.permutations(range(4))
+                    for phases in itertools.product(range(4), repeat=4)]
+    sets = [("anti-identity", [gen_cases.anti_identity()]),
+            ("sparse example", [model.pack_matrix(gen_cases.SPARSE_EXAMPLE)]),
+            ("phased permutations", permutations),
+            ("sparse random", [to_word(sparse_unitary(rng)) for _ in range(3000)]),
+            ("dense random", [model.random_unitary_word(rng) for _ in range(300)])]
+    for name, words in sets:
+        worst_exact = worst_model = 0.0
+        over = 0
+        for word in words:
+            v = to_complex(word)
+            exact = rebuild_error(v, float_rebuild(exact_codes(v)))
+            error = rebuild_error(v, float_rebuild(model.unpack_angles(model.compress(word))))
+            worst_exact = max(worst_exact, exact)
+            worst_model = max(worst_model, error)
+            over += error > REBUILD_BOUND
+        print("%-20s %5d matrices, worst rebuild error %.4f, exact decomposition %.4f"
+              % (name, len(words), worst_model, worst_exact))
+        check(over == 0, "%s: %d of %d rebuilt beyond %.3f" % (name, over, len(words), REBUILD_BOUND))
+        # One code step on top of the exact decomposition's own worst case allows for a datapath error
+        # that moves one angle across a step boundary.
+        check(worst_model <= worst_exact + STEP,
+              "%s: worst rebuild error %.4f against %.4f for the exact decomposition"
+              % (name, worst_model, worst_exact))
 
 
 # SCHEDULE
@@ -243,7 +367,7 @@ def test_cases_current():
 
 
 def main():
-    for test in (test_cordic, test_quantizer, test_algorithm, test_schedule, test_injected_faults,
+    for test in (test_cordic, test_quantizer, test_algorithm, test_rebuild, test_schedule, test_injected_faults,
                  test_frames, test_store_mapping, test_tone_sets, test_cases_current):
         before = len(failures)
         test()
