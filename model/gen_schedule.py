@@ -56,7 +56,7 @@ def earliest_starts(ops, edges):
 
 def schedule_once(L, graphs, rng, early_idle, slack_limit):
     """Both directions are scheduled together: a slot opens only when each direction has
-    an op ready for it, except that compression may leave its two spare slots idle.
+    an op ready for it, except that compression may leave its spare slots idle.
     Compression ops with little slack get their cells reserved at their earliest start,
     so that ops off the critical path cannot take the residues the chain will need."""
     period = NSLOT // L
@@ -120,7 +120,78 @@ def schedule_once(L, graphs, rng, early_idle, slack_limit):
     return slots
 
 
+def ready_ops(ops, edges, height, issue, t, rng):
+    ready = [b for b in range(len(ops)) if issue[b] is None
+             and all(issue[a] is not None and t >= issue[a] + lat for a, lat in edges[b])]
+    ready.sort(key=lambda b: (-height[b], rng.random()))
+    return ready
+
+
+def place_compression(L, graphs, rng, limit):
+    """Compression alone, each ready op on a free cell (rotator, residue) unless a random draw defers
+    an op with slack. Returns the busy cells and the slots by issue cycle, or None past the limit."""
+    period = NSLOT // L
+    busy = [[False] * period for _ in range(L)]
+    ops, edges, height = graphs[0]
+    issue = [None] * len(ops)
+    placed = {}
+    t = 0
+    while None in issue:
+        free = [r for r in range(L) if not busy[r][t % period]]
+        rng.shuffle(free)
+        for b in ready_ops(ops, edges, height, issue, t, rng):
+            if not free:
+                break
+            if rng.random() < 0.15 and t + height[b] < limit - 5:
+                continue
+            rotator = free.pop()
+            busy[rotator][t % period] = True
+            issue[b] = t
+            placed.setdefault(t, []).append((rotator, b))
+        t += 1
+        if t > limit:
+            return None
+    return busy, placed
+
+
+def fill_reconstruction(L, graphs, rng, busy, placed, lookahead):
+    """Reconstruction takes every compression slot and fills the remaining cells. A remaining cell is
+    filled only while more ops are ready than compression slots follow within the lookahead, so that
+    the compression slots find a ready op. Returns None where one does not."""
+    period = NSLOT // L
+    busy = [row[:] for row in busy]
+    ops, edges, height = graphs[1]
+    issue = [None] * len(ops)
+    slots = []
+    t = 0
+    while None in issue:
+        ready = ready_ops(ops, edges, height, issue, t, rng)
+        for rotator, comp_op in placed.get(t, []):
+            if not ready:
+                return None
+            recon_op = ready.pop(0)
+            issue[recon_op] = t
+            slots.append((rotator, t, comp_op, recon_op))
+        free = [r for r in range(L) if not busy[r][t % period]]
+        rng.shuffle(free)
+        upcoming = sum(len(placed.get(u, [])) for u in range(t + 1, t + 1 + lookahead))
+        for rotator in free:
+            if len(ready) <= upcoming:
+                break
+            if rng.random() < 0.1:
+                continue
+            recon_op = ready.pop(0)
+            busy[rotator][t % period] = True
+            issue[recon_op] = t
+            slots.append((rotator, t, None, recon_op))
+        t += 1
+        if t > 4000:
+            return None
+    return slots if len(slots) == NSLOT else None
+
+
 def build_schedule(L, attempts=200, seed=1):
+    """The better of two list schedulers: both directions together, and compression first."""
     graphs = []
     for ops in (model.compression_ops(), model.reconstruction_ops()):
         edges = dependency_edges(ops)
@@ -135,6 +206,20 @@ def build_schedule(L, attempts=200, seed=1):
         latency = max(t for _, t, _, _ in slots) + ROT_LAT
         if best is None or latency < best[0]:
             best = (latency, slots)
+    # compression first, then reconstruction around it
+    limit = 4000
+    for attempt in range(attempts // 2):
+        placement = place_compression(L, graphs, rng, limit)
+        if placement is None:
+            continue
+        for retry in range(20):
+            slots = fill_reconstruction(L, graphs, rng, *placement, rng.choice((10, 20, 30)))
+            if slots is not None:
+                latency = max(t for _, t, _, _ in slots) + ROT_LAT
+                limit = min(limit, latency - ROT_LAT)
+                if latency < best[0]:
+                    best = (latency, slots)
+                break
     latency, slots = best
     slots.sort(key=lambda slot: (slot[1], slot[0]))
     table = {"L": L, "P": NSLOT // L, "TONE_LAT": latency,
