@@ -139,6 +139,11 @@ module csx_engine
     return (slot_ofs(slot) + ROT_LAT) / P;
   endfunction
 
+  // angle a of the word is a psi; 12 to 14 are the last-row phases, which the quantizer reads whole
+  function automatic logic is_psi(int a);
+    return a inside {3, 4, 5, 8, 9, 11};
+  endfunction
+
   // lanes: 0 x, 1 y of a rotation, 2 zeroed y of a vectoring, 3 vectoring angle
   function automatic int lane_used(int dir, int slot, int lane);
     if (op_field(OP_KIND_T, dir, slot) == 0) begin
@@ -237,7 +242,7 @@ module csx_engine
                 end
               end
             end
-            if (OUT_OFS >= write_ofs && OUT_OFS < next_write && ((d == 1 && k < 32) || (d == 0 && k >= 32 && k < 44))) begin
+            if (OUT_OFS >= write_ofs && OUT_OFS < next_write && ((d == 1 && k < 32) || (d == 0 && k >= 32 && k < 47))) begin
               used = 1'b1;
             end
             table_bits[(d*NSLOT+s)*4+lane] = used;
@@ -292,8 +297,12 @@ module csx_engine
           read_bits[1] = read_bits[1] | (span_t'(1) << OUT_OFS);
           read_bits[2] = read_bits[2] | (span_t'(1) << OUT_OFS);
         end
-        if (d == 0 && k >= 32 && k < 44) begin
+        if (d == 0 && k >= 32 && k < 47) begin
           read_bits[2] = read_bits[2] | (span_t'(1) << OUT_OFS);
+          if (!is_psi(k - 32)) begin
+            read_bits[0] = read_bits[0] | (span_t'(1) << OUT_OFS);
+            read_bits[1] = read_bits[1] | (span_t'(1) << OUT_OFS);
+          end
         end
         for (int f = 0; f < NFIELD; f++) begin
           live = read_bits[f];
@@ -666,6 +675,7 @@ module csx_engine
   logic [NPOS-1:0][NREG-1:0][17:0] ctx;
   logic [17:0]                     rot_x [L];
   logic [17:0]                     rot_y [L];
+  logic [15:0]                     rot_psi [L];    // vectoring angle held in [0, 16383]
   logic [2*NSLOT-1:0]              write_pick;     // bit 2 * slot + dir
 
   // A result lands at the position its tone holds after the writing edge, which is one further
@@ -699,6 +709,7 @@ module csx_engine
         localparam int DIR = (CODE / 4) % 2;
         localparam int LANE = CODE % 4;
         localparam int ROT = slot_rot(SLOT);
+        localparam bit PSI = LANE == 3 && is_psi(op_field(OP_DST_Z_T, DIR, SLOT));
 
         assign write_hit[n] = write_pick[2*SLOT+DIR];
         if (LANE == 0) begin : g_x
@@ -707,6 +718,8 @@ module csx_engine
           assign write_term[n] = {18{write_hit[n]}} & rot_y[ROT];
         end else if (LANE == 2) begin : g_zero
           assign write_term[n] = '0;
+        end else if (PSI) begin : g_psi
+          assign write_term[n] = {18{write_hit[n]}} & {2'd0, rot_psi[ROT]};
         end else begin : g_angle
           assign write_term[n] = {18{write_hit[n]}} & {2'd0, rot_y[ROT][15:0]};
         end
@@ -858,6 +871,9 @@ module csx_engine
       .out_x   (rot_x[r]),
       .out_y   (rot_y[r])
     );
+
+    // A psi is stored as it will be sent, so that the rotations by it match the quantized word.
+    assign rot_psi[r] = rot_y[r][15] ? 16'd0 : rot_y[r][14] ? 16'h3fff : rot_y[r][15:0];
   end
 
   // COMPLETION
@@ -865,6 +881,7 @@ module csx_engine
   // registers one cycle later. Both directions share the data register.
   localparam int DONE_PHASE = (OUT_OFS + 1) % P;
   logic [191:0] final_angles;
+  logic [47:0]  final_phases;
   logic [95:0]  final_codes;
   logic [383:0] final_matrix;
   logic [383:0] done_data;
@@ -883,8 +900,13 @@ module csx_engine
     assign final_angles[16*a +: 16] = ctx[OUT_POS][phys(0, 32 + a)][15:0];
   end
 
+  for (genvar i = 0; i < 3; i++) begin : g_final_phase
+    assign final_phases[16*i +: 16] = ctx[OUT_POS][phys(0, 44 + i)][15:0];
+  end
+
   csx_quantizer u_quantizer (
     .angles (final_angles),
+    .phases (final_phases),
     .codes  (final_codes)
   );
 

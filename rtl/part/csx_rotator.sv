@@ -118,9 +118,10 @@ module csx_rotator (
   assign sum_x = (33'(part_x) <<< 3) + (33'(keep_x) <<< 1) + 33'sd16384;
   assign sum_y = (33'(part_y) <<< 3) + (33'(keep_y) <<< 1) + 33'sd16384;
 
+  // Only a zero vector leaves x at 0, and its angle is taken as 0.
   always_ff @(posedge clk) begin
     gain_x <= sum_x[32:15];
-    gain_y <= gain_vec ? {2'd0, part_y[15:0]} : sum_y[32:15];
+    gain_y <= gain_vec ? {2'd0, keep_x == '0 ? 16'd0 : part_y[15:0]} : sum_y[32:15];
   end
 
   // ALIGNMENT STAGE
