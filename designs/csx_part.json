@@ -49,7 +49,7 @@
       "+test=churn +seed=2",
       "+test=shuffle +seed=1",
       "+test=shuffle +seed=2",
-      "+test=shuffle +seed=3",
+      "+test=sparse +seed=3",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
       "+test=bist"

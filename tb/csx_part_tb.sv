@@ -82,8 +82,8 @@ module csx_part_tb;
   );
 
   // VECTORS
-  logic [WORD_BITS-1:0]  comp_matrix    [0:64];
-  logic [ANGLE_BITS-1:0] comp_angles    [0:64];
+  logic [WORD_BITS-1:0]  comp_matrix    [0:127];
+  logic [ANGLE_BITS-1:0] comp_angles    [0:127];
   logic [ANGLE_BITS-1:0] rebuild_angles [0:64];
   logic [WORD_BITS-1:0]  rebuild_matrix [0:64];
   int comp_count;
@@ -735,6 +735,26 @@ module csx_part_tb;
     cout_hold = 0;
   endtask
 
+  // Matrices with exact zero parts, whose angles are ill-defined: the anti-identity, a sparse example and
+  // phased column permutations of the identity, interleaved with rebuilt tones. The sparse run goes on
+  // with shuffle traffic, so that the bench keeps to its twelve runs.
+  task automatic test_sparse();
+    $readmemh("tests/cases/comp_sparse_matrix.hex", comp_matrix);
+    $readmemh("tests/cases/comp_sparse_angles.hex", comp_angles);
+    comp_count = int'(comp_matrix[0]);
+    read_mode = 0;
+    for (int v = 1; v <= comp_count; v++) begin
+      comp_pending.push_back(v);
+      send_rebuild(1 + v % rebuild_count, ADDR_BITS'($urandom_range(511)));
+    end
+    wait_idle(comp_count * 2 * P + 2000);
+    read_back_all();
+    watch.delete();
+    if (cout_seen != comp_count) begin
+      fail($sformatf("sparse: %0d of %0d matrices compressed", cout_seen, comp_count));
+    end
+  endtask
+
   // Fill a set of addresses of both banks with known words, with no read in the way.
   task automatic fill(input int count);
     read_mode = 0;
@@ -944,6 +964,10 @@ module csx_part_tb;
     case (test)
       "workload": begin
         test_workload(120);
+      end
+      "sparse": begin
+        test_sparse();
+        test_shuffle(300);
       end
       "deep": begin
         test_deep(0, 8);
