@@ -84,6 +84,9 @@ package csx_ref_pkg;
       end
     end
 
+    // a zero vector, the only one that leaves x at 0, has angle 0
+    if (vectoring && x == 0) z = '0;
+
     x_out = gain(x);
     y_out = gain(y);
     z_out = z;
@@ -105,6 +108,10 @@ package csx_ref_pkg;
     value_t unused;
     logic [15:0] angle;
     cordic(1'b1, regs[src_x], regs[src_y], 16'd0, magnitude, unused, angle);
+    if (dst_z < 12 && ANGLE_BITS[dst_z] == 7) begin
+      if (angle[15]) angle = '0;
+      else if (angle[14]) angle = 16'h3fff;
+    end
     regs[src_x] = magnitude;
     regs[src_y] = '0;
     angles[dst_z] = angle;
@@ -125,10 +132,13 @@ package csx_ref_pkg;
     return 16'(17'h10000 - angle);
   endfunction
 
-  function automatic logic [8:0] quantize(int a, logic [15:0] angle);
+  // a phi is sent relative to the last-row phase of its column
+  function automatic logic [8:0] quantize(int a, logic [15:0] angle, logic [15:0] column_phase);
     /*verilator no_inline_task*/
     logic signed [15:0] signed_angle;
-    if (ANGLE_BITS[a] == 9) return angle[15:7];
+    logic [15:0] relative;
+    relative = angle - column_phase;
+    if (ANGLE_BITS[a] == 9) return relative[15:7];
     signed_angle = $signed(angle);
     if (signed_angle < 0) return 9'd0;
     if (signed_angle >= 16384) return 9'd127;
@@ -161,21 +171,19 @@ package csx_ref_pkg;
     end
     for (int a = 0; a < 16; a++) angles[a] = '0;
 
-    for (int c = 0; c < 4; c++) begin
-      vec_op(regs, angles, re_of(3, c), im_of(3, c), 12 + c);
-      for (int r = 0; r < 3; r++) rot_op(regs, re_of(r, c), im_of(r, c), negate(angles[12 + c]));
-    end
-
+    // column 3 follows from the others, so it is never touched
     for (int i = 0; i < 3; i++) begin
+      vec_op(regs, angles, re_of(3, i), im_of(3, i), 12 + i);
+      for (int c = i + 1; c < 3; c++) rot_op(regs, re_of(3, c), im_of(3, c), negate(angles[12 + i]));
       for (int k = i; k < 3; k++) begin
         zi = phi_index(k, i);
         vec_op(regs, angles, re_of(k, i), im_of(k, i), zi);
-        for (int c = i + 1; c < 4; c++) rot_op(regs, re_of(k, c), im_of(k, c), negate(angles[zi]));
+        for (int c = i + 1; c < 3; c++) rot_op(regs, re_of(k, c), im_of(k, c), negate(angles[zi]));
       end
       for (int l = i + 1; l < 4; l++) begin
         zi = psi_index(l, i);
         vec_op(regs, angles, re_of(i, i), re_of(l, i), zi);
-        for (int c = i + 1; c < 4; c++) begin
+        for (int c = i + 1; c < 3; c++) begin
           rot_op(regs, re_of(i, c), re_of(l, c), negate(angles[zi]));
           rot_op(regs, im_of(i, c), im_of(l, c), negate(angles[zi]));
         end
@@ -185,7 +193,7 @@ package csx_ref_pkg;
     word = '0;
     for (int a = 0; a < 12; a++) begin
       logic [8:0] code;
-      code = quantize(a, angles[a]);
+      code = quantize(a, angles[a], angles[12 + (a < 6 ? 0 : a < 10 ? 1 : 2)]);
       for (int b = 0; b < ANGLE_BITS[a]; b++) word[ANGLE_LSB[a] + b] = code[b];
     end
     return word;
