@@ -123,7 +123,7 @@ the output queue. A reconstruction tone is dequantized at admission, and is
 admitted only when its rebuilt word has a place in the write buffer. A stalled
 output therefore never stops the schedule. Compressed words leave the partition
 in admission order, and the packer returns one credit for each word it takes.
-The output queue holds at least ceil(TONE_LAT / P) + 2 entries, which is 13 at
+The output queue holds at least ceil(TONE_LAT / P) + 2 entries, which is 11 at
 L = 3, so full rate is kept with every tone in flight reserved.
 
 Algorithm
@@ -158,10 +158,11 @@ bit exact in three steps.
 3. Gain correction of x and y: sat18((v * 19898 + 16384) >>> 15), where
    19898 = round(2^15 * 0.6072529350).
 
-VEC returns the corrected x as magnitude and z after step 2 as angle. ROT returns
-the corrected x and y. A rotator has exactly ROT_LAT = 20 cycles of latency. Its
-operands are read from the context registers in cycle t and its results are
-seen there from cycle t + 20. It runs one micro-rotation per pipeline stage and
+VEC returns the corrected x as magnitude and z after step 2 as angle, except
+that the angle is 0 when x is 0 after step 2, which happens only for a zero
+vector. ROT returns the corrected x and y. A rotator has exactly ROT_LAT = 20
+cycles of latency. Its operands are read from the context registers in cycle t
+and its results are seen there from cycle t + 20. It runs one micro-rotation per pipeline stage and
 pads the rest with delay registers.
 
 Compression and reconstruction
@@ -171,27 +172,46 @@ A tone's context holds R[0..31], the 18-bit values of its matrix
 (V[r][c].re = R[2(4r + c)], V[r][c].im = R[2(4r + c) + 1]), and Z[0..15], 16-bit
 angles. Z[0..11] are the 12 angles in the order of the angle word (phi11, phi21,
 phi31, psi21, psi31, psi41, phi22, phi32, psi32, psi42, phi33, psi43) and
-Z[12..15] are temporaries. "-Z" means 65536 - Z modulo 65536.
+Z[12..14] hold the last-row phases a0, a1 and a2 of columns 0 to 2. Z[15] is
+not used. "-Z" means 65536 - Z modulo 65536.
 
-Compression takes 70 operations, in this program order:
+Column 3 of a matrix with orthonormal columns is set by columns 0 to 2 up to its
+phase, so compression never reads or writes it. Compression takes 42
+operations, in this program order, for i = 0 to 2:
 
-1. For each column c = 0 to 3, VEC of V[3][c] writes the magnitude to
-   V[3][c].re, 0 to V[3][c].im and the angle to Z[12 + c]. Then V[r][c] for
-   r = 0 to 2 is rotated by -Z[12 + c].
-2. For i = 0 to 2:
+a. VEC of V[3][i] writes the magnitude to V[3][i].re, 0 to V[3][i].im and the
+   angle ai to Z[12 + i], and V[3][c] for c = i+1 to 2 is rotated by -ai;
+b. for k = i to 2, VEC of V[k][i] gives phi(k+1, i+1) (magnitude to
+   V[k][i].re, 0 to V[k][i].im), and V[k][c] for c = i+1 to 2 is rotated by
+   -phi(k+1, i+1);
+c. for l = i+1 to 3, VEC of (V[i][i].re, V[l][i].re) gives psi(l+1, i+1)
+   (magnitude to V[i][i].re, 0 to V[l][i].re), and for c = i+1 to 2, for the
+   real and then the imaginary part, the pair (V[i][c], V[l][c]) is rotated by
+   -psi(l+1, i+1). The angle is clamped to [0, 16383] before it is written to
+   Z.
 
-   a. for k = i to 2, VEC of V[k][i] gives phi(k+1, i+1) (magnitude to
-      V[k][i].re, 0 to V[k][i].im), and V[k][c] for c = i+1 to 3 is rotated by
-      -phi(k+1, i+1);
-   b. for l = i+1 to 3, VEC of (V[i][i].re, V[l][i].re) gives psi(l+1, i+1)
-      (magnitude to V[i][i].re, 0 to V[l][i].re), and for c = i+1 to 3, for the
-      real and then the imaginary part, the pair (V[i][c], V[l][c]) is rotated
-      by -psi(l+1, i+1).
-3. Z[0..11] are quantized into the angle word.
+Z[0..14] are then quantized into the angle word.
 
-Quantization takes phi code = z[15:7]. For psi, with zs = z read as signed, the
-code is 0 if zs < 0, 127 if zs >= 16384, and zs >> 7 otherwise. Both steps are
-pi/256, the 802.11 codebook with 9-bit phi and 7-bit psi.
+The 802.11 decomposition takes the phase of the last row out of each column
+first and assumes that the last row stays real. It does not when V[i][i] is
+near zero and psi(4, i+1) near pi/2, because that psi moves row i, whose phase
+is arbitrary, into the last row. We therefore take the phase ai of V[3][i] only
+when column i is reached. Column i itself is not rotated: its rows are turned by
+their absolute phases and the word carries phi(k+1, i+1) - ai. Turning rows i
+to 2 by -phi and row 3 by -ai is the same as turning rows i to 2 by -(phi - ai)
+and then every row by -ai. Rows 0 to i-1 are zero in the columns that remain, so
+the common turn changes only the columns' phases. This is why the later
+columns' last-row elements are turned by -ai as well.
+
+Both operands of a psi VEC are magnitudes, so psi lies in [0, pi/2] up to the
+CORDIC's residual. The vector of a zero or near-zero pair has an arbitrary
+angle that can fall outside, and the clamp keeps the angle that the rotations
+use equal to the angle that is sent.
+
+Quantization takes phi code = (z - ai)[15:7], with ai the last-row phase of
+phi's column. For psi, with zs = z read as signed, the code is 0 if zs < 0, 127
+if zs >= 16384, and zs >> 7 otherwise. Both steps are pi/256, the 802.11
+codebook with 9-bit phi and 7-bit psi.
 
 Reconstruction takes 72 operations. Z[0..11] are set from the dequantized codes
 (z = code * 128 + 64 for phi and psi alike), and V starts as the identity
@@ -226,12 +246,53 @@ operation far below that.
 These figures were compared with exact arithmetic by the reference model's
 CORDIC functions. On random operands one VEC erred by at most 11.3 LSB of angle
 and one ROT by at most 14.8 LSB of value (2^-15 units). Over 2,000 whole
-compressions of random unitary matrices the angle error had a median of 1.4 LSB
-and a 99th percentile of 13 LSB. About 5 angles in 10,000 exceeded 64 LSB, each
-where the element being resolved had a magnitude under about 0.02 and its angle
-was ill-defined, or in a later angle of the same decomposition that compensates
-for it. The RTL agrees with the model bit for bit, so these figures hold for it as
-well.
+compressions of random unitary matrices the psi error had a median of 1.0 LSB, a
+99th percentile of 4 LSB and a maximum of 9.5 LSB. The sent phi - ai erred by a
+median of 2.4 LSB and a 99th percentile of 41 LSB, and 48 of 12,000 exceeded
+64 LSB. Nearly all of those are a shift common to the phis of one column. The
+floating-point reference takes that column's phase from the input, while the
+datapath takes ai from the last row when column i is reached, so single angles
+say little here.
+
+The measure that counts is the rebuilt matrix. The model's tests compare it,
+as the largest column 2-norm of the difference after the best phase of each
+column, with the exact decomposition quantized alike and rebuilt in floating
+point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Matrices
+     - Count
+     - Compression
+     - Exact decomposition
+   * - anti-identity
+     - 1
+     - 0.0177
+     - 0.0184
+   * - sparse, two zero elements
+     - 1
+     - 0.0079
+     - 0.0122
+   * - column permutations of the identity, phases 1, j, -1, -j
+     - 6,144
+     - 0.0194
+     - 0.0194
+   * - random unitary, parts within 0.02 of zero
+     - 3,000
+     - 0.0184
+     - 0.0177
+   * - random unitary
+     - 300
+     - 0.0136
+     - 0.0138
+
+The tests hold every matrix to 0.110, which is 12 (pi/512 + 32 LSB). A change d
+of one angle moves a rebuilt column by at most d, and each of the 12 angles is
+allowed half a step of quantization and 32 LSB of datapath error. Each set's
+worst case is also held to the exact decomposition's plus one step, for a
+datapath error that moves one angle across a step boundary. The RTL agrees with
+the model bit for bit, so these figures hold for it as well.
 
 Modulo schedule
 ===============
@@ -254,8 +315,8 @@ cycle by cycle against the sequential algorithm for both directions.
 The figures below are printed by
 ``python3 model/gen_schedule.py --L 8 --out /tmp/x.sv`` (and the same with the
 other values of L). TONE_LAT is the offset from admission at which the last
-result is visible. The dependency bound is twelve dependent passes of 20 cycles,
-240 cycles.
+result is visible. The dependency bound of compression is ten dependent passes
+of 20 cycles, 200 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -268,34 +329,34 @@ result is visible. The dependency bound is twelve dependent passes of 20 cycles,
    * - 3
      - 24
      - 20
-     - 247
-     - 11
+     - 203
+     - 9
    * - 4
      - 18
      - 20
-     - 240
-     - 14
+     - 200
+     - 12
    * - 6
      - 12
      - 20
-     - 247
-     - 21
+     - 202
+     - 17
    * - 8
      - 9
      - 20
-     - 240
-     - 27
+     - 200
+     - 23
    * - 9
      - 8
      - 20
-     - 244
-     - 31
+     - 202
+     - 26
 
 The context file holds one context (32 values of 18 bits and 16 angles of 16
 bits, 832 bits) for each tone in flight, less the registers that the schedule
-never reads. At L = 8 that would be up to 27 contexts. The first synthesis
-(below) showed that only L = 3, with 11 contexts, comes near the planned cell
-count, so the partition is built at L = 3.
+never reads. At L = 8 that would be up to 23 contexts. The first synthesis
+(below) showed that only L = 3 comes near the planned cell count, so the
+partition is built at L = 3, with 9 contexts.
 
 Store and read path
 ===================
@@ -1031,7 +1092,8 @@ Cell area includes the six SRAMs (8,426 um2).
 
 L = 3 is the nearest, 5% over the plan, so each partition admits one tone every
 24 cycles. The context file, not the rotators, sets the size: it grows with the
-number of tones in flight, TONE_LAT / P, which is 11 at L = 3 and 27 at L = 8.
+number of tones in flight, TONE_LAT / P, which was 11 at L = 3 and 27 at L = 8
+in that synthesis.
 The top came out 23% over the requirements' 25,000 cells here and 31% over at
 RTL freeze (32,837), mostly in the input stage and the packer's tone queues, so
 the plan takes 33,000 as the top's estimate.
