@@ -35,7 +35,7 @@ signoff-coverage-%:
 # LONG TESTBENCH RUNS
 # Runs of the top testbench that the sign-off list leaves out. The carry and edge-case runs each have
 # a fault run that must fail.
-BENCH_TB = tb/models/fakeram_256x128.v tb/models/fakeram7_64x28.v tb/csx_ref_pkg.sv tb/csx_tb.sv
+BENCH_TB = tb/models/fakeram_fault_pkg.sv tb/models/fakeram_256x128.v tb/models/fakeram7_64x28.v tb/csx_ref_pkg.sv tb/csx_tb.sv
 bench_sim = $(GATE_SIM) $(GATE_SIM_TOP) csx_tb $(GATE_SIM_FILES) $(GATE)/cells.f $(1) $(BENCH_TB) $(2) > $(3) 2>&1
 
 bench-carry: $(GATE)/cells.f

@@ -33,6 +33,7 @@
   "bench": {
     "top": "csx_part_tb",
     "files": [
+      "tb/models/fakeram_fault_pkg.sv",
       "tb/models/fakeram_256x128.v",
       "tb/csx_part_tb.sv"
     ],

@@ -67,6 +67,7 @@
   "bench": {
     "top": "csx_tb",
     "files": [
+      "tb/models/fakeram_fault_pkg.sv",
       "tb/models/fakeram_256x128.v",
       "tb/models/fakeram7_64x28.v",
       "tb/csx_ref_pkg.sv",

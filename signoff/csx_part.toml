@@ -67,7 +67,7 @@ load_ff = 4
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
+model = ["tb/models/fakeram_fault_pkg.sv", "tb/models/fakeram_256x128.v"]
 
 # POWER
 # The sustained part of the workload run, between the completions that the run prints, leaving out

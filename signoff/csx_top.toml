@@ -45,7 +45,7 @@ load_ff = 4
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
+model = ["tb/models/fakeram_fault_pkg.sv", "tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_64x28"

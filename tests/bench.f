@@ -25,6 +25,7 @@ rtl/top/csx_reset.sv
 rtl/top/csx_tap.sv
 rtl/top/csx_top.sv
 rtl/top/csx_top_bist.sv
+tb/models/fakeram_fault_pkg.sv
 tb/models/fakeram_256x128.v
 tb/models/fakeram7_64x28.v
 tb/csx_ref_pkg.sv

@@ -36,7 +36,7 @@ scan-sim-csx_part: $(SCAN_BUILD)/slvt_cells.v $(SCAN_NETLIST_csx_part) $(SCAN_RE
 	  python3 tests/scan/chains.py --netlist $(SCAN_NETLIST_csx_part) --top csx_part --chains 24 \
 	  --expect $(SCAN_REPORT_csx_part) --report $(SCAN_BUILD)/csx_part/chains.rpt \
 	  --package $(SCAN_BUILD)/csx_part/scan_chains_pkg.sv --inputs $(SCAN_BUILD)/csx_part/inputs.txt
-	$(call scan_simulate,$(SCAN_BUILD)/csx_part,scan_part_tb,$(SCAN_CELLS) tb/models/fakeram_256x128.v \
+	$(call scan_simulate,$(SCAN_BUILD)/csx_part,scan_part_tb,$(SCAN_CELLS) tb/models/fakeram_fault_pkg.sv tb/models/fakeram_256x128.v \
 	  $(SCAN_NETLIST_csx_part) $(SCAN_BUILD)/csx_part/scan_chains_pkg.sv)
 	grep -q "^scan shift passed on csx_part" $(SCAN_BUILD)/csx_part/sim.log
 
@@ -50,7 +50,7 @@ scan-sim-csx_top: $(SCAN_BUILD)/slvt_cells.v $(SCAN_NETLIST_csx_top) $(SCAN_NETL
 	  --expect $(SCAN_REPORT_csx_top) --part-netlist $(SCAN_NETLIST_csx_part) \
 	  --part-expect $(SCAN_REPORT_csx_part) --report $(SCAN_BUILD)/csx_top/chains.rpt \
 	  --package $(SCAN_BUILD)/csx_top/scan_chains_pkg.sv --inputs $(SCAN_BUILD)/csx_top/inputs.txt
-	$(call scan_simulate,$(SCAN_BUILD)/csx_top,scan_top_tb,$(SCAN_CELLS) tb/models/fakeram_256x128.v \
+	$(call scan_simulate,$(SCAN_BUILD)/csx_top,scan_top_tb,$(SCAN_CELLS) tb/models/fakeram_fault_pkg.sv tb/models/fakeram_256x128.v \
 	  tb/models/fakeram7_64x28.v $(SCAN_NETLIST_csx_part) $(SCAN_NETLIST_csx_top) \
 	  $(SCAN_BUILD)/csx_top/scan_chains_pkg.sv)
 	grep -q "^scan shift passed on csx_top" $(SCAN_BUILD)/csx_top/sim.log
@@ -70,7 +70,7 @@ scan-sim-fault: scan-sim-csx_part
 	  --package $(SCAN_FAULT)/scan_chains_pkg.sv > $(SCAN_FAULT)/chains.log; then \
 	  echo "the chain trace passed a cut chain"; exit 1; fi
 	grep -q "^FAIL csx_part chain 5: broken" $(SCAN_FAULT)/chains.rpt
-	if $(call scan_simulate,$(SCAN_FAULT),scan_part_tb,$(SCAN_CELLS) tb/models/fakeram_256x128.v \
+	if $(call scan_simulate,$(SCAN_FAULT),scan_part_tb,$(SCAN_CELLS) tb/models/fakeram_fault_pkg.sv tb/models/fakeram_256x128.v \
 	  $(SCAN_FAULT)/csx_part.v $(SCAN_BUILD)/csx_part/scan_chains_pkg.sv); then \
 	  echo "the scan shift passed a cut chain"; exit 1; fi
 	grep -q "^scan shift: .* 1 chains failed" $(SCAN_FAULT)/sim.log
