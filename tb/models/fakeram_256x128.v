@@ -16,10 +16,17 @@ module fakeram_256x128 (
   input              ce_in;
 
   reg [127:0] mem [0:255];
+  string      path;
 
+  initial path = $sformatf("%m");
+
+  // A stuck cell shows in the read data alone, so the array keeps what was written.
   always @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
+      if (fakeram_fault_pkg::selects(path, addr_in)) begin
+        rd_out[fakeram_fault_pkg::position] <= fakeram_fault_pkg::value;
+      end
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
