@@ -844,7 +844,7 @@ module csx_part_tb;
 
   // Three March runs: a clean one, then two with a few SRAM cycles taken away by a short drop of
   // bist_mode, losing a write of ones and then a write of zeros. Every SRAM must report the loss.
-  task automatic bist_run(input int lost_op, input logic [5:0] expect_fail);
+  task automatic bist_run(input int lost_op, input logic [5:0] expect_fail, input string fault = "");
     longint start;
     @(negedge clk);
     bist_start = 1'b1;
@@ -867,12 +867,30 @@ module csx_part_tb;
       fail($sformatf("bist_done %b, %0d cycles after bist_start", bist_done, cycle - start));
     end
     if (bist_fail !== expect_fail) begin
-      fail($sformatf("bist_fail %b, expected %b", bist_fail, expect_fail));
+      fail($sformatf("bist_fail %b, expected %b%s", bist_fail, expect_fail, fault));
     end
     wait_cycles(20);
     if (bist_done !== 1'b1 || bist_fail !== expect_fail) begin
       fail("BIST result did not hold");
     end
+  endtask
+
+  // A fold flop of the March engine shows that it reports only through a failing read in its own
+  // group of 8 bits, and bist_fail has one bit per SRAM. One stuck cell in the same group of every
+  // SRAM therefore tests six flops a run, and 16 runs for each stuck value test them all.
+  task automatic bist_stuck_sweep();
+    for (int value = 1; value >= 0; value--) begin
+      for (int group = 0; group < 16; group++) begin
+        fakeram_fault_pkg::sram     = "";
+        fakeram_fault_pkg::address  = 17 * group;
+        fakeram_fault_pkg::position = 8 * group + group % 8;
+        fakeram_fault_pkg::value    = 1'(value);
+        fakeram_fault_pkg::enable   = 1'b1;
+        bist_run(-1, 6'b111111, $sformatf(" with bit %0d of word %0d stuck at %0d",
+                                           fakeram_fault_pkg::position, fakeram_fault_pkg::address, value));
+      end
+    end
+    fakeram_fault_pkg::enable = 1'b0;
   endtask
 
   // Reads every word through the functional port after a March run. A run leaves zeros in every
@@ -906,6 +924,7 @@ module csx_part_tb;
     wait_cycles(4);
     bist_run(-1, 6'b000000);
     bist_run(-1, 6'b000000);
+    bist_stuck_sweep();
 
     // The engine runs out of the functional reset, so that bist_mode can drop without resetting it.
     rst_n = 1'b1;
