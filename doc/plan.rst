@@ -691,10 +691,13 @@ Partition runs
      - March C- clean and with a write of ones or of zeros lost by a short drop
        of bist_mode, then every word read back through the functional port:
        all zeros after a clean run, and one row of ones after a write of zeros
-       lost in the last read-write element. Then functional traffic while
-       bist_start pulses without bist_mode.
+       lost in the last read-write element. Before that, 32 March runs with
+       one cell stuck in the SRAM model, at 1 and then at 0, in each of the 16
+       groups of 8 bits of all six SRAMs at once, and every SRAM must fail.
+       Then functional traffic while bist_start pulses without bist_mode.
 
-The twelve runs take 1.5 s of simulation together.
+The twelve runs take 2.1 s of simulation together, 1.0 s of it in the bist
+run.
 
 Results
 -------
@@ -750,7 +753,7 @@ csx_engine (``rounded[13] ? 12'h800 : 12'h7ff``), which no vector of the model
 reaches at the partition. The top-level bench reached it in r09 and again in
 r11, whose top sign-off covers 674 of 674 branches.
 
-Five mutants survive, and none can be caught from the ports:
+Five mutants survived run verif. Four of them can't be caught from the ports:
 
 - csx_lockup's clock stuck at 0. The latch is then always transparent, and its
   D input is tied low until the chains are stitched.
@@ -762,9 +765,14 @@ Five mutants survive, and none can be caught from the ports:
   older than the second word of bank 0. Rebuilt words arrive at least P
   cycles apart, and while both banks hold words one of them is written in
   every cycle, so that state is never reached.
-- zeros_q[90] of the March engine stuck at 1. It hides a fault in bits 80 to 87
-  of SRAM 5 alone. From the ports the bench can only lose whole March
-  operations or store whole rebuilt words, and either changes far more bits.
+
+The fifth, zeros_q[90] of the March engine stuck at 1, hides a fault in bits
+80 to 87 of SRAM 5 alone. From the ports the bench can only lose whole March
+operations or store whole rebuilt words, and either changes far more bits. The
+bist run therefore sets a stuck cell in the SRAM model
+(tb/models/fakeram_fault_pkg.sv), which catches this mutant and every other
+fold flop of the engine stuck at 1. A fold flop stuck at 0 already fails the
+clean March runs.
 
 Floorplan and power grid
 ========================
