@@ -22,10 +22,11 @@ set route_adjustments {M2-M6 0.25}
 # 2.2 ps short on 49 of them.
 set cts_hold_margin 6
 # Free sites kept beside each input port register until the tree stage, and the hold slack below
-# which the tree stage puts a buffer on the port's data: sign-off read up to 12 ps less at FF than
-# the tree stage's estimate at these registers.
+# which the tree stage puts a buffer on the port's data. The input port registers stand about 7 ps
+# before the mean arrival at SS, so a buffer there is paid for in setup: a floor of 15 ps put one
+# on 412 ports, and sign-off read setup 8.3 ps short on 60 of them.
 set port_hold_room 8
-set port_hold_floor 15
+set port_hold_floor 10
 # The scan_in paths met hold in shift at sign-off without a margin of their own.
 set shift_scan_in_hold_margin 0
 
@@ -37,8 +38,8 @@ set repair_wire_length 0
 # A margin of 12 ps for the whole repair, tried for the input port registers, had its round undone
 # for the total slack that it cost elsewhere; those registers have a step of their own (eco.tcl).
 set eco_hold_margin 4
-# The routed input port registers' floor of hold slack at FF, from the 9.2 ps by which sign-off
-# read less than the flow there, and the setup slack at SS that one SLVT buffer needs: it takes
-# 17 ps there, and sign-off reads 8.6 ps more setup than the flow at these registers.
+# The routed input port registers' floor of hold slack at FF, and the setup slack at SS that one
+# SLVT buffer needs once routed: it took 22.5 ps on cin_data[256], where sign-off and the flow
+# read setup within 0.4 ps of each other.
 set eco_port_hold_floor 10
-set eco_port_setup_floor 17
+set eco_port_setup_floor 27
