@@ -122,7 +122,9 @@ FF (r11 missed setup at SS by 13.6 ps on the ``pc_`` inputs).
        65 to 74% utilization, and a 126 um partition leaves under 1 um beside
        the 124.3 um SRAM row.
      - serious
-     - Sized from the upper bound, partition 130 x 245 um, top 670 x 335 um.
+     - Rows sized at 64% for the growth that routed layouts showed (8.1%),
+       and the core 2.5 um wider than the SRAM row at each end. The partition
+       is 130.41 x 220.86 um and the top 625.97 x 312.12 um.
      - utilization script
    * - DR-11
      - L = 5 or 7 gives 75 or 77 slots per tone instead of 72.

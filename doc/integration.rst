@@ -366,7 +366,7 @@ Supply bumps
 ============
 
 VDD and VSS come in from bumps on one 50 um grid over the whole outline,
-alternating between the rails like a checkerboard. At r11 the die is
+alternating between the rails like a checkerboard. The die is
 625.97 x 312.12 um and holds 13 x 6 sites, 39 for each rail. A pad is 20 um
 wide and lies wholly inside the die. Site (c, r) has its centre at
 x = 12.984 + 50c um and y = 31.06 + 50r um from the die's lower left corner,

@@ -781,19 +781,19 @@ Partition
 ---------
 
 The partition's synthesized netlist, with every flop counted as its scan twin,
-has 11,123 um2 of cells. The routed layouts of run r09 showed what taps, the
-clock tree, hold buffers and repair add: 8.1% (12,026 um2 routed). Utilization
-64% is the planned density, so the rows are sized for 11,123 x 1.081 / 0.64 =
-18,790 um2. On the release layout (r11) the routed partition holds 11,961 um2
-of cells, taps included, which is 63.7% of its 18,787 um2 of rows.
+has 10,051 um2 of cells. The routed layouts of run r09 showed what taps, the
+clock tree, hold buffers and repair add: 8.1%. Utilization 64% is the planned
+density, so the rows are sized for 10,051 x 1.081 / 0.64 = 16,977 um2. The
+routed partition holds 10,807 um2 of cells, taps included, which is 63.4% of
+its 17,041 um2 of rows.
 
 The six fakeram_256x128 (16.72 x 84 um each) stand in one row as three mirrored
 pairs (MY and R0), each pair facing a shared channel of 8 um kept free of cells.
 The row is 3 x (2 x 16.72 + 8) = 124.3 um wide and 84 um high, and the core is
 the row plus 2.5 um at each end, 129.33 um. The rows around the SRAM row then
-need 18,790 / 129.33 = 145.3 um of height, and with the SRAM row and its 2 um
-halos (88 um) the core is 233.28 um high, in whole row pairs. With its margins
-the partition is 130.41 x 234.36 um (30,563 um2, under the 31,000 um2 of the
+need 16,977 / 129.33 = 131.3 um of height, and with the SRAM row and its 2 um
+halos (88 um) the core is 219.78 um high, in whole row pairs. With its margins
+the partition is 130.41 x 220.86 um (28,802 um2, under the 31,000 um2 of the
 limits). The utilization check holds the routed partition to 63-65%.
 
 The rotator array and sequencer sit next to the north edge, where the ``cin_``, ``cout_``
@@ -813,8 +813,8 @@ wide) 2 um from the first partition, with a column of logic between the stack
 and the die edge. A cap of 35 um gives 4 x 130.41 + 3 x 10 + 2 x 35 = 621.64 um
 of core width, 625.97 um of die width with the margins, and half of that as
 height, 312.12 um in whole row groups. The strips above and below the row are
-then (307.8 - 234.36) / 2 = 36.7 um high. The top's own cells after synthesis
-are 11,192 um2 (32,837 cells), about a quarter of the rows in the caps and
+then (307.8 - 220.86) / 2 = 43.5 um high. The top's own cells after synthesis
+are 11,203 um2 (32,939 cells), about a quarter of the rows in the caps and
 strips, so the 2:1 ratio and not the top's area sets the height.
 
 .. list-table::
@@ -825,7 +825,7 @@ strips, so the 2:1 ratio and not the top's area sets the height.
    * - die_area_um2 (top)
      - 195,376 (625.97 x 312.12 um), limit 200,000
    * - die_area_um2 (partition)
-     - 30,563 (130.41 x 234.36 um), limit 31,000
+     - 28,802 (130.41 x 220.86 um), limit 31,000
 
 Each cap's stack stands in its northern end, with the SRAM pins facing the die
 edge. The southern end of the cap is then free for logic at the full cap width.
@@ -848,11 +848,11 @@ top signal can cross a partition and the long buses run in the strips.
 * East cap: precoder pins, read port, transmit buffer SRAMs and packer, with the
   ``tx_`` pins at the east end of the north edge.
 
-A 36.7 um strip has about 760 horizontal M4 tracks (48 nm pitch) and 570 M6
+A 43.5 um strip has about 910 horizontal M4 tracks (48 nm pitch) and 680 M6
 tracks (64 nm). The densest north cut, between partitions 1 and 2, carries about 800
 wires (the input broadcast, two partitions' reconstruction inputs and two
 partitions' compressed words), and the south strip about 400 (the passing gather
-bus and the broadcast). The north cut then takes just over half of the M4 and M6
+bus and the broadcast). The north cut then takes about half of the M4 and M6
 tracks together, which global routing judges at each layout.
 
 As built, synthesis joins each bit of the read gather into one OR4 beside the
@@ -878,7 +878,7 @@ the grid is denser over it. For sign-off each bump is a set of source points,
 point (flow/csx_top/bumps.py writes them from the final DEF).
 
 Sign-off's analysis gives each partition one node, joined to the midpoint of
-each of its M6 pin shapes (45 a supply, 0.288 um wide, the partition's full
+each of its M6 pin shapes (42 a supply, 0.288 um wide, the partition's full
 width). So each partition's current, 146.8 mA at the workload, enters the top's
 grid along one vertical line at the pins' midline, and the top's grid is drawn
 around that line:
@@ -887,7 +887,7 @@ around that line:
   side of it, then 10.8 um pairs standing 5.4 um from them. The midline strap
   takes the VSS midpoints' current straight down its vias. The VDD midpoints
   each reach two straps 0.70 um away through 0.93 ohm of pin metal each, about
-  1.5 mV at 3.3 mA a pin (0.25%). At r12's pitch, with the midline 2.05 um from
+  1.6 mV at 3.5 mA a pin (0.26%). At r12's pitch, with the midline 2.05 um from
   the nearest VSS strap, the pin metal alone took 5.9 to 6.7 mV (r14 record).
 - Cuts. Each M6-M7 crossing carries 4 x 7 V6 cuts, the most that the deck's
   45 nm spacing allows in 0.544 x 0.288 um.
@@ -1030,7 +1030,7 @@ Cells, hold buffers and threshold voltages
    * - hold buffers
      - under 7% of cell area
      - 6 SRAMs x 138 inputs = 828 inputs, 2 to 3 buffers each of 0.058 to
-       0.073 um2, is 97 to 181 um2, 0.9 to 1.7% of 10,500 um2. The rest is
+       0.073 um2, is 97 to 181 um2, 1.0 to 1.8% of 10,051 um2. The rest is
        for the lockup latch and scan paths at FF in shift.
    * - SLVT cells
      - under 35% of cells
@@ -1041,18 +1041,18 @@ Cells, hold buffers and threshold voltages
      - SRAM clock pins balanced with their flops, no early SRAM clock
    * - utilization
      - 64% in a partition (63-65%)
-     - 11,123 um2 grown by 8.1% in 18,790 um2 of rows
+     - 10,051 um2 grown by 8.1% in 16,977 um2 of rows
    * - channels
      - at most 12 um
      - 10 um
    * - chain length
      - within 2% at each level
      - flops of a partition / 24 and flops of the top / 16. The partition's
-       16,624 scan flops give chains of 692 or 693 flops.
+       14,925 scan flops give chains of 621 or 622 flops.
    * - cells
      - 62,000 a partition, 33,000 at the top
      - The requirements estimate 25,000 cells for the top. Synthesis gives
-       32,837 (11,192 um2), so the top's estimate is 33,000, and 4 x 62,000 +
+       32,939 (11,203 um2), so the top's estimate is 33,000, and 4 x 62,000 +
        33,000 = 281,000. The locked limits hold each level's synthesized
        cells to at most twice its estimate (124,000 and 50,000), a ceiling,
        since synthesis settings alone move the count by half.
@@ -1102,9 +1102,9 @@ L = 3 is the nearest, 5% over the plan, so each partition admits one tone every
 24 cycles. The context file, not the rotators, sets the size: it grows with the
 number of tones in flight, TONE_LAT / P, which was 11 at L = 3 and 27 at L = 8
 in that synthesis.
-The top came out 23% over the requirements' 25,000 cells here and 31% over at
-RTL freeze (32,837), mostly in the input stage and the packer's tone queues, so
-the plan takes 33,000 as the top's estimate.
+The top came out 23% over the requirements' 25,000 cells here and comes out 32%
+over with the frozen RTL (32,939), mostly in the input stage and the packer's
+tone queues, so the plan takes 33,000 as the top's estimate.
 
 RTL freeze
 ==========

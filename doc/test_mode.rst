@@ -9,8 +9,9 @@ bist_mode, which reach the core through two-flop synchronizers
 other synchronizer stay out of the scan chains, so shifting can never change
 the mode. Everything below is read from the RTL (rtl/top/csx_tap.sv,
 csx_top_bist.sv, csx_reset.sv, csx_top.sv, rtl/common/csx_march.sv) and the
-stitching script, except where a figure names run r11, the release 1.0 run,
-whose layout it depends on.
+stitching script, except the chain lengths, which are read from the stitching
+reports of the layouts, and the figures that name run r11, the release 1.0 run,
+whose layout they depend on.
 
 TAP and test control
 ====================
@@ -80,7 +81,7 @@ its length is odd. Chains are stitched by placement after the first global
 placement. A chain ends in a lockup latch (DLLx1, transparent while its clock is
 low), so scan_out changes after the falling edge of clk_core.
 
-.. list-table:: Chains at run r11
+.. list-table:: Chains
    :header-rows: 1
    :widths: 18 20 16 46
 
@@ -90,18 +91,18 @@ low), so scan_out changes after the falling edge of clk_core.
      - Lockup latches
    * - csx_top
      - scan_in[k], scan_out[k], k = 0 to 15
-     - 698 (k = 0, 2, 4, 6, 8, 10, 12), 697 (the other 9)
+     - 698 (k = 0, 1, 2, 4, 6, 8, 9, 10, 12, 14), 697 (the other 6)
      - one at each scan_out pin, and two more around the flops on the APB
-       clock in each of chains 2 (53 flops) and 3 (21 flops), 20 in all
+       clock in each of chains 2 (33 flops) and 3 (41 flops), 20 in all
    * - csx_part p (0 to 3)
      - bit 16 + 24p + k, k = 0 to 23
-     - 693, or 692 where k mod 3 = 2
+     - 622, or 621 where k is 11, 17 or 23
      - u_scan_lockup[k] of the RTL at the end of each chain
 
-At r11 the top has 11,159 scan flops and each partition 16,624. The chains of
-one level are within 0.14% of each other, and all 112 lie between 692 and 698
+The top has 11,162 scan flops and each partition 14,925. The chains of one
+level are within 0.16% of each other, and all 112 lie between 621 and 698
 flops. Every chain of odd length returns its scan_in data inverted (the top's
-697-flop chains and the partitions' 693-flop chains), and every chain of even
+697-flop chains and the partitions' 621-flop chains), and every chain of even
 length returns it as sent. These lengths and the inversions change whenever the
 layout is stitched again, so the pattern generator must take them from the
 stitching reports of the final run (build/csx_top/scan_chains.rpt and
@@ -147,7 +148,7 @@ A scan test runs as follows:
 3. clk_core runs at 10 ns from here on. Only that clock is timed while
    test_mode is 1, and any state left by faster cycles in scan mode is replaced
    by the first load.
-4. Each pattern: scan_en 1 and 698 shift cycles (the longest chain at r11),
+4. Each pattern: scan_en 1 and 698 shift cycles (the longest chain),
    scan_en 0 and the capture pulses, scan_en 1 again. The unload of one pattern
    is the load of the next.
 5. TESTCTRL is written with 00 (or the TAP is taken through Test-Logic-Reset),
