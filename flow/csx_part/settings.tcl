@@ -37,6 +37,7 @@ set repair_wire_length 0
 # Sign-off read up to 1.6 ps less hold than the router at the fast corner inside the partition.
 # A margin of 12 ps for the whole repair, tried for the input port registers, had its round undone
 # for the total slack that it cost elsewhere; those registers have a step of their own (eco.tcl).
+set eco_setup_margin 5
 set eco_hold_margin 4
 # The routed input port registers' floor of hold slack at FF, and the setup slack at SS that one
 # SLVT buffer needs once routed: it took 22.5 ps on cin_data[256], where sign-off and the flow

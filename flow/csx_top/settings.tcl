@@ -57,8 +57,11 @@ flow_repair_price 20
 set repair_wire_length 0
 
 # ECO
-# Sign-off read hold 2.3 ps below the router's at the top's pc_req_valid register, so the ECO
-# keeps 4 ps in hand.
+# Sign-off read setup up to 5.8 ps short at the pc_req_index, rx_tdata and tx_tready port paths
+# where the routed repair, with 5 ps in hand, had left them met; with 10 ps, 5.5 ps short on 14,
+# and with 20 ps, 3.3 ps short on 2 of tx_tready's. Sign-off read hold 2.3 ps below the router's
+# at the top's pc_req_valid register, so the ECO keeps 4 ps in hand.
+set eco_setup_margin 20
 set eco_hold_margin 4
 # The routed input port registers' floor of hold slack at FF: sign-off read hold up to 16.2 ps
 # below the flow at the rx_ port registers (-3.5 ps against +12.7, 37 endpoints, in a trial with
@@ -66,6 +69,11 @@ set eco_hold_margin 4
 # registers, on a short tree, the two agreed within 1.2 ps.
 set eco_port_hold_floor 20
 set eco_port_setup_floor 17
+# The routed input ports' floors of setup at SS and hold at FF for the SLVT swaps (flow/lib/eco.tcl).
+# At the pc_req_index and rx_tdata registers sign-off read setup about 13 ps below the flow and
+# hold about 4 ps above it, and on tx_tready's paths to the transmit registers up to 20 ps below.
+set eco_port_swap_clock clk_core
+set eco_port_swap_floors {30 4}
 # Sign-off read 60.8 ps of clock slew at TT on one BUFx8 leaf of 40 packer registers (81 ps at SS)
 # in r10, against 60, so the tree aims at 72 ps at SS (about 54 at TT). With it the top's registers
 # stand at about 300 ps, 60 ps ahead of the partitions' (372) in flat timing. Without it (the

@@ -7,9 +7,9 @@ set_propagated_clock [all_clocks]
 
 # ROUTED REPAIR
 # The last misses on the routed database are taken in rounds for any gain, each routed and
-# extracted again: up to four rounds with 5 ps of setup and 20% of the slew and load limits in
-# hand. The hold margin is the level's own.
-flow_routed_repair 5 $eco_hold_margin 20 4 1 $platform/rcx_patterns.rules
+# extracted again: up to four rounds with 20% of the slew and load limits in hand. The setup and
+# hold margins are the level's own.
+flow_routed_repair $eco_setup_margin $eco_hold_margin 20 4 1 $platform/rcx_patterns.rules
 
 # INPUT PORT HOLD
 # At the input port registers, which sit on a leaf about 22 ps after the mean at SS and at FF,
@@ -89,6 +89,95 @@ if {[llength $chosen]} {
     -bottom_routing_layer $route_bottom -top_routing_layer $route_top -verbose 1
   puts "input port hold buffers: $count"
 }
+# INPUT PORT SETUP
+# The port budgets count from the register nearest the mean clock arrival. The flow takes one such
+# register for both corners and sign-off one for each corner (reference_offsets), and on the top's
+# input ports sign-off also read setup about 13 ps below the flow and hold about 4 ps above it.
+# Where the worst path from an input port keeps less setup at SS than the level's floor while
+# hold at FF through the port keeps the hold floor, the RVT cells along that path are swapped to
+# their SLVT twins of the same size and pins, one at a time from the port on, so that no wire
+# moves. A swap that takes hold through the cell under the floor is undone.
+if {[info exists eco_port_swap_floors]} {
+  lassign $eco_port_swap_floors swap_setup_floor swap_hold_floor
+  set offsets [reference_offsets $eco_port_swap_clock]
+  set setup_offset [expr {min(0.0, [dict get $offsets SS])}]
+  set hold_offset [expr {max(0.0, [dict get $offsets FF])}]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set swapped_cells 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL" ||
+        [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set port [get_ports [$bterm getName]]
+    set count 0
+    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max [expr {$swap_setup_floor - $setup_offset}]] {
+      set endpoint [get_property $path endpoint]
+      set setup [expr {[get_property $endpoint slack_max] + $setup_offset}]
+      if {$setup >= $swap_setup_floor} {
+        continue
+      }
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_property $pin instance]
+        set master [get_property $cell ref_name]
+        if {[string match *_ASAP7_75t_R $master] && ![regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+          lappend cells [list $cell $master $pin]
+        }
+      }
+      foreach item $cells {
+        lassign $item cell master pin
+        regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_SL} twin
+        replace_cell $cell $twin
+        if {[get_property $pin slack_min] - $hold_offset < $swap_hold_floor} {
+          replace_cell $cell $master
+          continue
+        }
+        incr count
+        set setup [expr {[get_property $endpoint slack_max] + $setup_offset}]
+        if {$setup >= $swap_setup_floor} {
+          break
+        }
+      }
+
+      # Then the register itself, whose SLVT twin asks less setup, where hold at its input and
+      # through its output keeps the floor.
+      set register [get_property $endpoint instance]
+      set master [get_property $register ref_name]
+      if {$setup < $swap_setup_floor && [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_SL} twin]} {
+        replace_cell $register $twin
+        set held 1
+        foreach pin [get_pins -of_objects $register] {
+          set slack [get_property $pin slack_min]
+          if {$slack ne "" && $slack < 1e30 && $slack - $hold_offset < $swap_hold_floor} {
+            set held 0
+          }
+        }
+        if {$held} {
+          incr count
+        } else {
+          replace_cell $register $master
+        }
+      }
+    }
+    if {$count} {
+      puts "input port setup: [$bterm getName], $count cells swapped"
+    }
+    incr swapped_cells $count
+  }
+  puts "input port setup: $swapped_cells cells swapped to SLVT"
+}
+
 write_stage eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage eco
