@@ -89,6 +89,31 @@ what = "latch"
 names = ["u_scan_lockup*"]
 reason = "lockup latch at the end of each scan chain, transparent while the clock is low"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "cin_data[72]", "cin_data[73]", "cin_data[74]", "cin_data[75]", "cin_data[76]", "cin_data[77]",
+  "cin_data[78]", "cin_data[79]", "cin_data[80]", "cin_data[81]", "cin_data[82]", "cin_data[83]",
+  "cin_data[84]", "cin_data[85]", "cin_data[86]", "cin_data[87]", "cin_data[88]", "cin_data[89]",
+  "cin_data[90]", "cin_data[91]", "cin_data[92]", "cin_data[93]", "cin_data[94]", "cin_data[95]",
+  "cin_data[168]", "cin_data[169]", "cin_data[170]", "cin_data[171]", "cin_data[172]",
+  "cin_data[173]", "cin_data[174]", "cin_data[175]", "cin_data[176]", "cin_data[177]",
+  "cin_data[178]", "cin_data[179]", "cin_data[180]", "cin_data[181]", "cin_data[182]",
+  "cin_data[183]", "cin_data[184]", "cin_data[185]", "cin_data[186]", "cin_data[187]",
+  "cin_data[188]", "cin_data[189]", "cin_data[190]", "cin_data[191]", "cin_data[264]",
+  "cin_data[265]", "cin_data[266]", "cin_data[267]", "cin_data[268]", "cin_data[269]",
+  "cin_data[270]", "cin_data[271]", "cin_data[272]", "cin_data[273]", "cin_data[274]",
+  "cin_data[275]", "cin_data[276]", "cin_data[277]", "cin_data[278]", "cin_data[279]",
+  "cin_data[280]", "cin_data[281]", "cin_data[282]", "cin_data[283]", "cin_data[284]",
+  "cin_data[285]", "cin_data[286]", "cin_data[287]", "cin_data[360]", "cin_data[361]",
+  "cin_data[362]", "cin_data[363]", "cin_data[364]", "cin_data[365]", "cin_data[366]",
+  "cin_data[367]", "cin_data[368]", "cin_data[369]", "cin_data[370]", "cin_data[371]",
+  "cin_data[372]", "cin_data[373]", "cin_data[374]", "cin_data[375]", "cin_data[376]",
+  "cin_data[377]", "cin_data[378]", "cin_data[379]", "cin_data[380]", "cin_data[381]",
+  "cin_data[382]", "cin_data[383]"
+]
+reason = "column 3 of V (elements e = 3, 7, 11 and 15, 24 bits each): compression takes the 12 angles from columns 0 to 2, since column 3 of a matrix with orthonormal columns is set by them up to its phase (plan, Algorithm, Compression), so synthesis removes its input registers"
+
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
 module = "csx_engine"
