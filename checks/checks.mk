@@ -28,18 +28,21 @@ $(foreach level,$(CHECK_LEVELS),$(if $(filter final,$(call stage_of,$(level))),,
 
 # FLAT TIMING AND SKEW
 # One session for each mode and corner: OUT, MODE, CORNER, partition SPEF, and a top SPEF in
-# place of the layout's.
+# place of the layout's. The sessions run in OpenSTA, the timer that sign-off's timing runs on,
+# so that flat figures and sign-off's block figures come from one delay model. The layout tool's
+# timer adds delay for inputs that switch together, which sign-off does not (runs/r17_faults_and_skew.rst).
+FLAT_STA ?= sta
+FLAT_THREADS = 2
 CHECK_MODES = func shift bist
 CHECK_CORNERS = SS FF
 flat_session = CHECK_OUT=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_PART_SPEF=$(4) \
 	CHECK_TOP_NETLIST=$(call check_netlist,csx_top) CHECK_PART_NETLIST=$(call check_netlist,csx_part) \
 	CHECK_TOP_SPEF=$(or $(5),$(call check_spef,csx_top)) CHECK_SKEW_PARTITION=60 CHECK_SKEW_HIERARCHY=120 \
-	CHECK_LIBS="$(call corner_libs,$(3)) $(MACRO_LIBS_csx_top)" $(PNR) checks/flat_timing.tcl
+	CHECK_LIBS="$(call corner_libs,$(3)) $(MACRO_LIBS_csx_top)" $(FLAT_STA) -no_splash -threads $(FLAT_THREADS) -exit checks/flat_timing.tcl
 
 flat_figures = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_OUT)/flat/$(mode)_$(corner).figures))
 flat_inputs = checks/flat_timing.tcl $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)) $(call check_spef,$(level)))
 
-$(CHECKS_OUT)/flat/%.figures: PNR_THREADS = 2
 $(CHECKS_OUT)/flat/%.figures: $(flat_inputs) $(foreach mode,$(CHECK_MODES),constraints/csx_top_$(mode).sdc)
 	@mkdir -p $(CHECKS_OUT)/flat
 	@rm -f $@
@@ -55,7 +58,6 @@ check-skew: $(flat_figures)
 	python3 checks/figures.py --names 'skew_ps|skew_with_srams_ps|insertion_ps|sinks|apb_sinks' --expect 96 $^
 
 # The flat check must fail when the partition's wires are twenty times as heavy.
-check-flat-fault check-skew-fault: PNR_THREADS = 2
 check-flat-fault: $(flat_inputs)
 	@mkdir -p $(CHECKS_OUT)/fault
 	@rm -rf $(CHECKS_OUT)/fault/heavy

@@ -55,7 +55,7 @@ read_parasitics
 
 # SLACK
 proc figure_of {command pattern} {
-  with_output_to_variable text {eval $command}
+  with_output_to_variable text $command
   if {![regexp $pattern $text -> value]} {
     error "unparsed output of '$command': $text"
   }
@@ -103,7 +103,7 @@ foreach line [split $text "\n"] {
   if {[string first / $name] >= 0} {
     set driver [get_pins $name]
     set net [get_nets -of_objects $driver]
-    set cell [get_property [get_property $driver instance] ref_name]
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
   } else {
     set net [get_nets $name]
     set cell ""
@@ -134,7 +134,7 @@ set limit_hierarchy $::env(CHECK_SKEW_HIERARCHY)
 
 set sinks {}
 foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-  set cell [get_property [get_property $pin instance] ref_name]
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match ICG* $cell] || [string match fakeram* $cell]} {
     continue
   }
@@ -170,7 +170,7 @@ while {[llength $drivers]} {
   set drivers [lassign $drivers driver]
   foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
     set name [get_full_name $load]
-    set cell [get_property $load instance]
+    set cell [get_cells -of_objects $load]
     set master [get_property $cell ref_name]
     if {[regexp {^(BUF|INV|ICG)} $master]} {
       lappend drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
@@ -240,8 +240,8 @@ puts $line
 puts $figures $line
 
 set skews $out/$where.skew.rpt
-report_clock_skew -clock clk_core -digits 1 > $skews
-report_clock_latency -clock clk_core -digits 1 >> $skews
+report_clock_skew -digits 1 > $skews
+report_clock_latency -clocks clk_core -digits 1 >> $skews
 set named [lsort -real -index 0 $named]
 set listing [open $skews a]
 puts $listing "\nEarliest and latest sinks, latency midway between early and late (ps)"
