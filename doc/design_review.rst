@@ -17,24 +17,22 @@ those marked "partition" are runs of the partition bench, the partition's own
 bench in sign-off (plan, "Verification"). The schedule check is the one in the schedule generator. The sign-off checks and the
 project's own scripts are named as they appear in the flow.
 
-At r12 (run record "r12: flat timing, the top's grid, and the final runs",
-section "Final layouts") every row's last column that reads a layout has been
-run on the routed layouts of both levels at commit ed460df: the testbench
-runs; the whole sign-off run of each level, in func, shift and bist at SS, TT
-and FF (the partition's under the release bars, the top's recording run); the
-project's flat-timing, skew, hold-buffer, SLVT, utilization, channel and
-scan-balance scripts; the scan shift simulation, the four-state reset run and
-the read-latency and March C- runs on the final netlists; and the global route
-of the top, which ended 65 tracks over capacity on 65 gcell edges, all cleared
-by the detailed router (0 markers). The schedule check reads no layout and was
-not run again. The partition's run passed (SIGNOFF PASS, 29 checks). The top's
-run is open on ir alone (SIGNOFF OPEN), with setup and hold met in every mode
-and corner. DR-13 (port budgets from the mean clock arrival) now holds in flat
-timing too: the top's register branches wait one buffer for the partitions'
-registers, so the top's registers stand at 347.6 ps at SS and the partitions'
-at 351.8 to 363.1 ps, and flat timing, which counts the budgets from the mean
-of all 77,618 sinks (356.3 ps), meets setup and hold in every mode at SS and
-FF (r11 missed setup at SS by 13.6 ps on the ``pc_`` inputs).
+At r17 (run record "r17: four design faults mended, skew in every mode, and the
+new layout") every row's last column that reads a layout has been run on the
+routed layouts of both levels built at commit c6686d5: the testbench runs in
+sign-off's bench check; the whole sign-off run of each level, in func, shift
+and bist at SS, TT and FF (the recording runs and the runs under the release
+bars); the project's flat-timing, skew, hold-buffer, SLVT, utilization, channel
+and scan-balance scripts; the scan shift simulation, the four-state reset run
+and the read-latency and March C- runs on the final netlists; and the global
+route of the top, which ended 112 tracks over the adjusted capacity on 111
+gcell edges before detailed routing, all cleared by the detailed router (0
+markers). The schedule check reads no layout and was not run again. Both levels
+passed (SIGNOFF PASS, partition 28 and top 29 checks in the recording runs, 29
+and 30 under the release bars). DR-13 (port budgets from the mean clock
+arrival) holds in flat timing too: flat timing counts the budgets from the mean
+of all 70,825 clk_core sinks (498.5 ps at SS) and meets setup and hold in every
+mode at SS and FF (r11 missed setup at SS by 13.6 ps on the ``pc_`` inputs).
 
 .. list-table::
    :header-rows: 1
@@ -217,5 +215,5 @@ FF (r11 missed setup at SS by 13.6 ps on the ``pc_`` inputs).
        5.4 um pitch and M9 at 23 pitches to the partition pitch, one grid for
        each partition (plan, "Power grid"); the clock tree's root placed above
        the clock port for the placement that the new grid gives.
-     - r14 sign-off (recording run) and r15 sign-off (release run) ir and
-       slack, check-ir, check-ir-pins
+     - r17 sign-off (recording run and release run) ir and slack, check-ir,
+       check-ir-pins

@@ -10,24 +10,17 @@ is specified in the Murcia-CSX interface document, the budgets are derived in
 the Murcia-CSX plan, and the test modes are described in the test-mode note
 (doc/test_mode.rst).
 
-Figures marked r11 come from the release 1.0 run on the layouts built at
-commit 428da06: the whole sign-off run of each level and the project's own
-checks on those layouts (run record "r11: closure by class, and the release 1.0
-run", section "Release run"). A figure that r11 did not measure again keeps its
-old run name, and the text says so. Figures marked r12 come from the runs at
-commit ed460df, which changed the top alone (run record "r12: flat timing, the
-top's grid, and the final runs", section "Final layouts"); the top's figures
-marked r11 are those of the earlier top. Figures marked r14 come from the
-top's recording run on the layouts of commit c2e1e27, which are release 1.1;
-r15's release run of the top on the same layouts read the same figures, and
-release 1.1's hand-off views (run r15 in the manifest) were made from them
-(run record "r15: release 1.1"). r16's ``make release`` rebuilt the views of
-the same layouts (run r16 in the manifest) after recording and release runs
-that read the same figures again (run record "r16: the top's overflow before
-detailed routing, at its cause", section "make release as one command"). The
-figures change with the layout. Power,
-IR drop and timing at the SRAM pins rest on the kit's typical-only
-fakeram_256x128 view and are estimates.
+Figures marked r17 come from the layouts built at commit c6686d5: the recording
+sign-off run of each level, with the sign-off configuration of commit 3c534a3,
+and the project's own IR, flat timing and skew checks on those layouts (run
+record "r17: four design faults mended, skew in every mode, and the new
+layout", runs/r17_faults_and_skew.rst). A figure that r17 did not measure again
+keeps its old run name, and the text says so. Figures marked r11 come from the
+release 1.0 run and the project's own checks on the layouts built at commit
+428da06 (run record "r11: closure by class, and the release 1.0 run", section
+"Release run"). The figures change with the layout. Power, IR drop and timing
+at the SRAM pins rest on the kit's typical-only fakeram_256x128 view and are
+estimates.
 
 Clocks
 ======
@@ -38,7 +31,7 @@ shift and capture. The block has no clock multiplexer on clk_core, so the chip
 switches the frequency and must do so without a glitch. clk_apb is not used in
 scan mode, where the APB flops run on clk_core.
 
-.. list-table:: Mean clock arrival at the top's registers after the port (r11, top sign-off)
+.. list-table:: Mean clock arrival at the top's registers after the port (r17, top sign-off)
    :header-rows: 1
    :widths: 16 24 20 20 20
 
@@ -49,40 +42,39 @@ scan mode, where the APB flops run on clk_core.
      - FF
    * - clk_core
      - 709 ps, 10 ns in scan
-     - 327.9 ps
-     - 257.7 ps
-     - 221.0 ps
+     - 530.6 ps
+     - 421.4 ps
+     - 363.2 ps
    * - clk_apb
      - 10 ns
-     - 136.1 ps
-     - 102.2 ps
-     - 83.5 ps
+     - 129.2 ps
+     - 100.3 ps
+     - 84.6 ps
    * - clk_tck
      - 20 ns
-     - 120.2 ps
-     - 93.4 ps
-     - 79.1 ps
+     - 104.5 ps
+     - 82.0 ps
+     - 70.1 ps
 
-Across the hierarchy, the 77,618 clk_core sinks of both levels are reached
-320.4 to 377.5 ps after the port at SS (mean 356.3 ps) and 213.1 to 256.3 ps at
-FF (mean 237.9 ps), with 57.0 ps of skew at SS and 43.2 ps at FF (r12, flat
-timing). The top's tree aims at 72 ps of clock slew at SS, and its register
-branches wait one buffer for the partitions' registers, so that the top's own
-registers stand at 347.6 ps at SS and the partitions' at 351.8 to 363.1 ps.
-The worst clock slew at TT is 52.3 ps at the top and 48.8 ps in the partition
-(r12 and r11, sign-off).
+Across the hierarchy, the 70,825 clk_core sinks of both levels are reached
+456.8 to 542.2 ps after the port at SS (mean 498.5 ps) and 307.8 to 367.5 ps at
+FF (mean 338.0 ps), with 85.5 ps of skew at SS and 59.7 ps at FF (r17, flat
+timing in func and bist; in shift the 80 APB flops join them at 446.7 to
+448.4 ps at SS, which makes 95.6 ps). The top's tree aims at 72 ps of clock
+slew at SS, and its register branches wait one buffer for the partitions'
+registers. The worst clock slew at TT is 52.5 ps at the top and
+46.0 ps in the partition (r17, sign-off).
 
 The partition's Liberty views (csx_part_SS.lib, csx_part_TT.lib,
 csx_part_FF.lib) give its own insertion from its clk_core pin as a minimum and
 a maximum clock tree path. The figures below are for a rising edge at 0 ps
 input transition, and they grow by 6 ps (FF) to 9 ps (SS) at 40 ps. The last
-row gives the mean clock arrival at the partition's 16,654 registers, which the
-flow writes beside each view. The views also give a minimum period of 701.4 ps
-at SS. The layout
-build of r11 wrote no Liberty view of csx_top, so the top's figures above are
-sign-off's.
+row gives the mean clock arrival at the partition's 14,955 registers, which the
+flow writes beside each view. The views also give a minimum period of 702.6 ps
+at SS. The layout build of r17 wrote no Liberty view of csx_top, so the top's
+figures above are sign-off's.
 
-.. list-table:: Partition insertion at its clk_core pin (r11 views)
+.. list-table:: Partition insertion at its clk_core pin (r17 views)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -91,17 +83,17 @@ sign-off's.
      - TT
      - FF
    * - minimum path
-     - 191.8 ps
-     - 153.4 ps
-     - 131.9 ps
+     - 180.1 ps
+     - 142.5 ps
+     - 122.6 ps
    * - maximum path
-     - 224.8 ps
-     - 178.0 ps
-     - 154.3 ps
+     - 219.4 ps
+     - 173.5 ps
+     - 150.3 ps
    * - mean register arrival
-     - 220.9 ps
-     - 175.2 ps
-     - 151.6 ps
+     - 210.5 ps
+     - 166.2 ps
+     - 143.7 ps
 
 Port budgets
 ============
@@ -109,12 +101,12 @@ Port budgets
 Each port's budget counts from the mean clock arrival at that interface's port
 registers, not from the clock pin, so clock insertion cancels. The outside
 figures therefore hold only if the chip clocks its registers at the other end
-of a port at that same mean arrival (about 328 ps after the clk_core pin at SS
-at r11). Any difference moves time between the setup and the hold side of that
+of a port at that same mean arrival (about 531 ps after the clk_core pin at SS
+at r17). Any difference moves time between the setup and the hold side of that
 port. Every minimum delay is 0, and each input is taken as driven by a BUFx2
 cell and each output as loaded with 4 fF.
 
-.. list-table:: Port budgets and r11 slack (top sign-off, func)
+.. list-table:: Port budgets and r17 slack (top sign-off, func)
    :header-rows: 1
    :widths: 20 16 14 25 25
 
@@ -126,48 +118,48 @@ cell and each output as loaded with 4 fF.
    * - ``pc_`` inputs
      - 461 ps (65%)
      - 248 ps
-     - +18.9 ps (pc_req_index)
-     - +22.8 ps
+     - +10.2 ps (pc_req_index)
+     - +10.9 ps
    * - ``pc_`` outputs
      - 461 ps (65%)
      - 248 ps
-     - +35.3 ps
-     - +45.2 ps
+     - +68.9 ps
+     - +35.6 ps
    * - ``ch_`` inputs
      - 319 ps
      - 390 ps
-     - +116.8 ps
-     - +3.7 ps
+     - +23.3 ps
+     - +20.2 ps
    * - ch_ready
      - 319 ps
      - 390 ps
-     - +104.3 ps
-     - +139.8 ps
+     - +87.9 ps
+     - +134.7 ps
    * - tx_tready, ``rx_`` inputs
      - 355 ps
      - 354 ps
-     - +27.5 ps (tx_tready)
-     - +4.0 ps
+     - +7.5 ps (tx_tready)
+     - +15.6 ps
    * - ``tx_`` outputs, rx_tready
      - 355 ps
      - 354 ps
-     - +55.5 ps
-     - +66.4 ps
+     - +85.4 ps
+     - +45.3 ps
    * - ``apb_``
      - 4 ns of 10 ns
      - 6 ns
-     - +5,615.5 ps
-     - +15.7 ps
+     - +5,644.5 ps
+     - +15.8 ps
    * - jtag_tms, jtag_tdi
      - 8 ns of 20 ns
      - 12 ns
-     - +11,686.1 ps
-     - +17.0 ps
+     - +11,673.5 ps
+     - +19.5 ps
    * - jtag_tdo
      - 8 ns of 20 ns
      - 2 ns
-     - +1,816.1 ps
-     - +10,056.6 ps
+     - +1,785.9 ps
+     - +10,073.9 ps
 
 The precoder sits across the die, so the read port keeps only 248 ps (35% of
 the period) inside the block at each end, and the chip's wires and the
@@ -175,12 +167,9 @@ precoder's own registers get the other 461 ps. jtag_tdo is launched on the
 falling edge of clk_tck, 10 ns before the edge that samples it. In scan shift
 every port is timed on the 10 ns core clock with 4 ns outside.
 
-At r12 the top's sign-off meets every port budget in every mode and corner, and
-so does the project's flat timing across both levels, which counts the budgets
-from the mean of all 77,618 sinks (356.3 ps at SS): the top's own registers
-stand at 347.6 ps and the partitions' at 351.8 to 363.1 ps, since the top's
-register branches wait one buffer for the partitions' (r11: 321.0 against 341.5
-to 360.0 ps, and flat setup at SS missed by 13.6 ps on the ``pc_`` inputs).
+At r17 the top's sign-off meets every port budget in every mode and corner,
+and so does the project's flat timing across both levels, which counts the
+budgets from the mean of all clk_core sinks (498.5 ps at SS).
 
 What the block expects of its neighbours
 ========================================
@@ -295,15 +284,15 @@ the conditions in the last column.
 Power and IR drop
 =================
 
-The workload is the testbench's sustained run (test=workload, 8,716.3 ns of
+The workload is the testbench's sustained run (test=workload, 8,676.3 ns of
 compression and reconstruction at full rate with a precoder read every cycle),
 in func mode at SS. The figures are estimates, because the SRAMs' power is what
 their typical-only views and the limits' 4 mW for each 256x128 and 1 mW for the
-64x28 give. At r11 the partition's row comes from the partition bench's own
+64x28 give. At r17 the partition's row comes from the partition bench's own
 workload window (3,817 ns), and the whole block's from the top's analysis over
 the top's workload.
 
-.. list-table:: Power (r11 sign-off, one row from r09)
+.. list-table:: Power (r17 sign-off)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -312,17 +301,18 @@ the top's workload.
      - 1.25 times
      - Current at 0.63 V
    * - csx_part, each copy (partition bench)
-     - 92.47 mW
-     - 115.6 mW
-     - 146.8 mA
-   * - csx_top's own cells and five SRAMs (r09, not split out at r11)
-     - 64.7 mW
-     - 80.9 mW
-     - 102.8 mA
+     - 88.68 mW
+     - 110.8 mW
+     - 140.8 mA
+   * - csx_top's own cells and five SRAMs (the whole block less four
+       partitions)
+     - 62.8 mW
+     - 78.5 mW
+     - 99.7 mA
    * - whole block (top bench)
-     - 433.7 mW
-     - 542.1 mW
-     - 688.4 mA (860.5 mA at 1.25 times)
+     - 417.5 mW
+     - 521.9 mW
+     - 662.7 mA (828.4 mA at 1.25 times)
 
 The block's limit is 3% static drop per rail at 1.25 times the workload power,
 which is 2.4% at the workload power because static drop is linear in current.
@@ -334,21 +324,21 @@ The levels' drops add, so the limit is shared out between them in full.
 
    * - Level
      - Share
-     - r14, worst rail
+     - r17, worst rail
    * - csx_top, bumps to the partitions' M6 pins
      - 1.9% (12.0 mV)
-     - Sign-off: 1.56% VDD (9.81 mV) and 1.50% VSS (9.43 mV), both at u_part1.
-       Sign-off feeds each partition at the midpoints of its M6 pins, so this
-       counts the pin metal from each midpoint to the top's via. The
-       project's check at the vias, which leaves that metal out: 1.357% VDD
-       and 1.497% VSS. Away from the partitions: 6.72 mV VDD (a clock leaf),
-       7.52 mV VSS (the directory SRAM).
+     - Sign-off: 1.60% VDD (10.08 mV) and 1.52% VSS (9.60 mV), both at
+       u_part1. Sign-off feeds each partition at the midpoints of its M6 pins,
+       so this counts the pin metal from each midpoint to the top's via. The
+       project's check at the vias, which leaves that metal out: 1.393% VDD
+       and 1.523% VSS. Away from the partitions: 7.73 mV VDD (a clock buffer),
+       7.92 mV VSS (the directory SRAM).
    * - csx_part, its pins to the cells
      - 0.5% (3.2 mV)
-     - 0.33% VSS (2.05 mV), 0.29% VDD (1.82 mV) (r12, the same layout)
+     - 0.35% VSS (2.21 mV), 0.33% VDD (2.05 mV)
    * - sum
      - 2.4% (3.0% at 1.25 times)
-     - 1.89% with sign-off's top figure, 2.36% at 1.25 times, within the limit
+     - 1.95% with sign-off's top figure, 2.44% at 1.25 times, within the limit
 
 Each partition takes its supply from the top's M7 straps, which cross all of
 its M6 supply pins. The top's straps are placed for sign-off's model, which
@@ -376,7 +366,7 @@ the lower left corner is VDD, and VSS where c + r is odd.
 Each bump feeds the M9 straps of its rail (2 um wide at a 6.104 um pitch, a
 VDD strap over each partition's pin midline) that lie under its pad. Sign-off
 models it as source points 2 um apart along each such strap, 1,110 points for
-VDD and 1,170 for VSS at r14. The points stand in signoff/csx_top.bumps.toml,
+VDD and 1,170 for VSS at r17. The points stand in signoff/csx_top.bumps.toml,
 which ``make bumps`` writes from the top's final DEF (flow/csx_top/bumps.py),
 so the sites follow the outline and the grid of the final run.
 
@@ -486,10 +476,10 @@ and compares the worst setup and hold slack with the sign-off figures in
 build/signoff/LEVEL/report.json. Each must agree within 1 ps, and a missing
 session, figure or report fails. An SDC that reads with a warning fails too.
 ``make handoff-check-fault`` moves the budget on the port of the partition's
-worst func path at SS by 10 ps and must see the check fail. On the views of
-r11 all 24 figures agreed with sign-off's to within 0.001 ps (worst top setup
-0.000 ps and hold +3.277 ps in func at FF), and the fault case failed by the
-10 ps moved.
+worst func path at SS by 10 ps and must see the check fail. Run on the views
+of r11, and not again for r17, the check found all 24 figures within 0.001 ps
+of sign-off's (worst top setup 0.000 ps and hold +3.277 ps in func at FF), and
+the fault case failed by the 10 ps moved.
 
 The SRAM timing rests on the kit's typical-only fakeram_256x128 view, so the
 timing figures of the hand-off are estimates at the SRAM pins.
