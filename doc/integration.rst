@@ -477,9 +477,9 @@ build/signoff/LEVEL/report.json. Each must agree within 1 ps, and a missing
 session, figure or report fails. An SDC that reads with a warning fails too.
 ``make handoff-check-fault`` moves the budget on the port of the partition's
 worst func path at SS by 10 ps and must see the check fail. Run on the views
-of r11, and not again for r17, the check found all 24 figures within 0.001 ps
-of sign-off's (worst top setup 0.000 ps and hold +3.277 ps in func at FF), and
-the fault case failed by the 10 ps moved.
+of r17, the check found all 24 figures equal to sign-off's (0.000 ps apart;
+worst top setup 0.000 ps and hold +3.953 ps in shift at FF), and the fault case
+failed by the 10 ps moved.
 
 The SRAM timing rests on the kit's typical-only fakeram_256x128 view, so the
 timing figures of the hand-off are estimates at the SRAM pins.

@@ -272,20 +272,37 @@ over capacity at its end, DRC the detailed router's markers.
      - release 1.1: 146 before detailed routing; trials 1 to 6, or edges short of tracks
      - 0
      - 137,069
+   * - r17
+     - c6686d5
+     - csx_part
+     - four faults mended (42-op compression); both levels rebuilt; sign-off recording and release runs
+     - sign-off +1.4
+     - 0.0
+     - sign-off +2.6 (FF)
+     - 14 first route, 6 before detailed routing
+     - 0
+     - 19,170
+   * - r17
+     - c6686d5
+     - csx_top
+     - new partition views, ECO stage with input-port SLVT swaps; sign-off recording and release runs
+     - sign-off 0.0
+     - 0.0
+     - sign-off +3.95 (FF)
+     - 124 first route, 112 before detailed routing
+     - 0
+     - 129,453
 
 Area is the design area of the placed level (cells and macros; the top counts
 the partitions as macros). A WNS of 0.0 means that no endpoint fails.
 
-runs/signoff.csv holds the figures of the final whole sign-off runs of both
-levels (the partition's from r11, whose database r12 keeps; the top's from r14's
-recording run; r15's clean sign-off recorded both again with the same figures);
+runs/signoff.csv holds the figures of the recording runs of both levels in r17's ``make release``;
 `signoff run signoff/NAME.toml --record` writes it.
 
 Records: r01 first synthesis, r02 first placement, r03 scan and repair, r05 the
 top's placed timing (r05 and r06), r07 a clock-tree trial on the partition,
 r08 the first routed pass, r09 the whole sign-off of both levels. The pictures
-runs/csx_part_final.png and runs/csx_top_final.png show the routed levels (`make pictures`;
-the top's is r14's layout, the partition's r11's database, which r12 and r14 rebuilt unchanged).
+runs/csx_part_final.png and runs/csx_top_final.png show the routed levels of r17 (`make pictures`).
 
 r10 (runs/r10_outline_closure.rst) covers the 64% outline, the top floorplan and clock
 trunk trials, the partition's input-port hold, and the final runs at the new outline.
@@ -313,3 +330,7 @@ r16 (runs/r16_overflow.rst) covers release 1.1 rebuilt on an empty build folder,
 run as one command on it, and the trials
 on the top's overflow before detailed routing: lower reserves, and the read-data OR chain kept by
 synthesis with its links held at the partitions, with the deeper trees that it got.
+
+r17 (runs/r17_faults_and_skew.rst) covers the four design faults and their tests, the partition
+and top closure of the new layout (input-port floors, the ECO stage's SLVT swaps, the deep clock
+tree), skew in every mode, the flat timing check moved to sign-off's timer, and release 1.2.
