@@ -10,7 +10,7 @@ other synchronizer stay out of the scan chains, so shifting can never change
 the mode. Everything below is read from the RTL (rtl/top/csx_tap.sv,
 csx_top_bist.sv, csx_reset.sv, csx_top.sv, rtl/common/csx_march.sv) and the
 stitching script, except the chain lengths, which are read from the stitching
-reports of the layouts, and the figures that name run r11, the release 1.0 run,
+reports of the layouts, and the figures that name run r17, the release 1.2 run,
 whose layout they depend on.
 
 TAP and test control
@@ -133,11 +133,12 @@ and the TAP keeps running on clk_tck. clk_apb has no effect in scan mode.
   unknown by the pattern generator. So must the APB handshake and BIST done
   synchronizers, which are not scanned.
 
-Shift timing at r11: the sign-off of each level in mode shift meets setup at
-every corner, and hold at FF by +3.0 ps at the top (ch_data[220] into its input
-register) and +0.9 ps in the partition (rd_index[5] into its input register).
-The flat timing of both levels in shift gives +415.9 ps setup at SS and +3.3 ps
-hold at FF.
+Shift timing at r17: the sign-off of each level in mode shift meets setup at
+every corner, and hold at FF by +3.95 ps at the top (scan_in[1] into
+u_parser.header_first_g[0][4]) and +2.6 ps in the partition (scan_in[0] into
+u_bist.last_pipe[0]). The flat timing of both levels in shift gives +276.8 ps
+setup at SS and 0.0 ps hold at FF (scan_in[16] into the first flop of a
+partition chain, reported met).
 
 A scan test runs as follows:
 
@@ -340,18 +341,18 @@ without tx_tlast when either mode starts.
 What was simulated
 ==================
 
-On the final netlists of r11 (zero-delay cell models, with the SLVT cells as
+On the final netlists of r17 (zero-delay cell models, with the SLVT cells as
 renamed RVT models, and the SRAM models of tb/models):
 
 * Scan shift (tests/scan, make scan-sim). A pattern was flushed through every
   chain and compared at scan_out at both clock phases: the partition's 24
-  chains alone (1,450 cycles, 36,352 samples), and the top's 16 chains with the
-  partitions' 96 through it (1,460 cycles, 171,730 samples), entered through
+  chains alone (1,308 cycles, 32,934 samples), and the top's 16 chains with the
+  partitions' 96 through it (1,460 cycles, 185,316 samples), entered through
   the TAP with clk_apb stopped. Both gave 0 mismatches. A chain cut at its 301st
   flop failed, and so did the top without test mode.
 * reset-xcheck (tests/gate). No control output was unknown after the resets,
   in three reset orders, on RTL and netlist. scan_out is not checked on the
-  netlist, where 105 of its 112 bits stay unknown until the chains are loaded.
+  netlist, where 91 of its 112 bits stay unknown until the chains are loaded.
 * read-latency (tests/gate). 1,828 reads, the largest 7 cycles from the first
   cycle of pc_req_valid.
 * march-tap (tests/gate). BIST entered through TESTCTRL and BISTSTAT polled
